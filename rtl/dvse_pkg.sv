@@ -56,6 +56,7 @@ package dvse_pkg;
   localparam logic [15:0] REG_IRQ_STATUS   = 16'h000C;
   localparam logic [15:0] REG_IRQ_ENABLE   = 16'h0010;
   localparam logic [15:0] REG_ROW_COUNT    = 16'h0014;
+  localparam logic [15:0] REG_LOST_ROWS    = 16'h0018;
   localparam logic [15:0] REG_LOG_COUNT    = 16'h0020;
   localparam logic [15:0] REG_LOG_OVERFLOW = 16'h0024;
   localparam logic [15:0] REG_LOG_POP      = 16'h0028;
@@ -76,7 +77,8 @@ package dvse_pkg;
   localparam int IRQ_LOG_NOT_EMPTY = 2;
   localparam int IRQ_LOG_OVERFLOW  = 3;
   localparam int IRQ_MODE_DONE     = 4;
-  localparam int IRQ_BITS          = 5;
+  localparam int IRQ_MODE_ABORT    = 5;
+  localparam int IRQ_BITS          = 6;
 
   // ----------------------------------------------------------------------------
   // Lane registers (configuration bus index)

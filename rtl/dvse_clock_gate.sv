@@ -1,0 +1,19 @@
+// ============================================================================
+// dvse_clock_gate.sv    Integrated clock gate with test enable
+// ============================================================================
+
+module dvse_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx2_ASAP7_75t_R u_gate (
+    .CLK  (clock),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule
