@@ -23,7 +23,7 @@ COUNTER_MAX      = 0xFFFF
 STAMP_MASK       = (1 << 48) - 1
 WORD             = 0xFFFFFFFF
 DRIVE_LATENCY    = 3
-EXPECT_DEPTH     = 16
+EXPECT_DEPTH     = 24
 
 # The FIFO read register and the format register keep the last two rows
 # popped, because the stall gate closes once the lane FIFO is empty.
