@@ -17,7 +17,7 @@ import sys
 LANES            = 8
 PINS             = 32
 BEATS_PER_ROW    = 4
-RECORD_FIFO_ROWS = 8
+RECORD_FIFO_ROWS = 9
 LOG_RECORDS      = 256
 COUNTER_MAX      = 0xFFFF
 STAMP_MASK       = (1 << 48) - 1
