@@ -1,0 +1,137 @@
+################################################################################
+# backend.mk    Clock tree, routing, finishing, GDS and final views
+################################################################################
+
+KLAYOUT          := klayout -b
+KIT_DIR          := $(FLOW_HOME)/platforms/asap7
+KIT_GDS          := $(foreach flavour,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_LYT          := $(KIT_DIR)/KLayout/asap7.lyt
+FINAL_VIEW_DIR   := $(BUILD)/dvse_lane/final_views
+FINAL_CORNERS    := slow typical fast
+FINAL_LANE_VIEWS := $(FINAL_VIEW_DIR)/dvse_lane.lef \
+                    $(foreach corner,$(FINAL_CORNERS),$(FINAL_VIEW_DIR)/dvse_lane_$(corner).lib)
+
+.PHONY: lane-final top-final lane-final-views backend-reports
+
+# ==============================================================================
+# Stage inputs
+# ==============================================================================
+BACKEND_COMMON = flow/common.tcl flow/backend_common.tcl $$(call level_configs,$$*) \
+                 flow/config/$$*.backend.tcl $$(call level_sdcs,$$*)
+
+$(BUILD)/%/.cts.hash: FORCE $(BUILD)/%/4_place.odb flow/cts.tcl flow/mode_hold.tcl $(BACKEND_COMMON)
+	$(stamp)
+
+$(BUILD)/%/.global_route.hash: FORCE $(BUILD)/%/5_cts.odb flow/global_route.tcl flow/mode_hold.tcl \
+    $(BACKEND_COMMON)
+	$(stamp)
+
+$(BUILD)/%/.detail_route.hash: FORCE $(BUILD)/%/6_1_global_route.odb flow/detail_route.tcl $(BACKEND_COMMON)
+	$(stamp)
+
+$(BUILD)/%/.finish.hash: FORCE $(BUILD)/%/6_route.odb flow/finish.tcl $(BACKEND_COMMON)
+	$(stamp)
+
+$(BUILD)/%/.gds.hash: FORCE $(BUILD)/%/final.odb flow/gds.py
+	$(stamp)
+
+# The top is timed and streamed with the routed lane.
+$(BUILD)/dvse_top/.cts.hash $(BUILD)/dvse_top/.global_route.hash \
+$(BUILD)/dvse_top/.detail_route.hash $(BUILD)/dvse_top/.finish.hash: $(FINAL_LANE_VIEWS)
+$(BUILD)/dvse_top/.gds.hash: $(BUILD)/dvse_lane/final.gds
+
+$(BUILD)/dvse_top/5_cts.odb $(BUILD)/dvse_top/6_1_global_route.odb $(BUILD)/dvse_top/6_route.odb \
+$(BUILD)/dvse_top/final.odb $(BUILD)/dvse_top/final.gds $(BUILD)/dvse_top/final.png: \
+  export BLOCK_VIEWS = $(FINAL_VIEW_DIR)
+
+# ==============================================================================
+# Clock tree and routing
+# ==============================================================================
+# Setup is repaired in the main mode with the stage, then design rules and
+# hold in every mode, one session each.
+HOLD_MODES := lockstep shift freerun
+
+define mode_hold
+	from=$(1); for mode in $(HOLD_MODES); do \
+	  DESIGN=$* OUT_DIR=$(@D) MODE=$$mode FROM=$$from TO=$(2)_$$mode \
+	    $(OPENROAD) $(@D)/logs/$(2)_$$mode.log flow/mode_hold.tcl; \
+	  from=$(2)_$$mode; \
+	done; cp $(@D)/$$from.odb $@
+endef
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/.cts.hash
+	DESIGN=$* OUT_DIR=$(@D) $(OPENROAD) $(@D)/logs/5_1_cts.log flow/cts.tcl
+	$(call mode_hold,5_1_cts,5_2_cts)
+
+$(BUILD)/%/6_1_global_route.odb: $(BUILD)/%/.global_route.hash
+	DESIGN=$* OUT_DIR=$(@D) $(OPENROAD) $(@D)/logs/6_1_1_global_route.log flow/global_route.tcl
+	$(call mode_hold,6_1_1_global_route,6_1_2_global_route)
+
+$(BUILD)/%/6_route.odb: $(BUILD)/%/.detail_route.hash
+	DESIGN=$* OUT_DIR=$(@D) $(OPENROAD) $(@D)/logs/6_route.log flow/detail_route.tcl
+
+# ==============================================================================
+# Finishing and GDS
+# ==============================================================================
+$(BUILD)/%/final.odb: $(BUILD)/%/.finish.hash
+	DESIGN=$* OUT_DIR=$(@D) $(OPENROAD) $(@D)/logs/final.log flow/finish.tcl
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.lefs: $(BUILD)/%/final.odb
+	test -f $@
+
+GDS_FILES_dvse_lane := $(KIT_GDS)
+GDS_FILES_dvse_top  := $(KIT_GDS) $(BUILD)/dvse_lane/final.gds
+
+# The SRAMs have no layout in the kit and stay black boxes.
+$(BUILD)/%/final.gds: $(BUILD)/%/.gds.hash
+	$(KLAYOUT) -r flow/gds.py -rd design=$* -rd def_file=$(@D)/final.def \
+	  -rd lef_list=$(@D)/final.lefs -rd gds_files="$(GDS_FILES_$*)" -rd tech_file=$(KIT_LYT) \
+	  -rd allow_empty='fakeram_.*' -rd out_file=$@ 2>&1 | tee $(@D)/logs/final_gds.log
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/image.py
+	$(KLAYOUT) -r flow/image.py -rd def_file=$(@D)/final.def -rd lefs="$$(cat $(@D)/final.lefs)" \
+	  -rd image=$@ -rd width=$(IMAGE_WIDTH_$*) -rd height=$(IMAGE_HEIGHT_$*)
+
+# ==============================================================================
+# Routed lane views
+# ==============================================================================
+# Each corner is written in a session of its own.
+TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT, \
+                  $(foreach group,AO OA SIMPLE,asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib) \
+                  asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib \
+                  asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
+$(FINAL_VIEW_DIR)/dvse_lane_typical.lib: $(addprefix $(BUILD)/lib/,$(TYPICAL_LIBS))
+$(FINAL_VIEW_DIR)/dvse_lane_%.lib: $(BUILD)/dvse_lane/final.odb flow/final_views.tcl \
+    $(wildcard $(SDC_DIR)/dvse_lane.views.sdc)
+	@mkdir -p $(@D)
+	DESIGN=dvse_lane OUT_DIR=$(BUILD)/dvse_lane CORNER=$* \
+	  $(OPENROAD) $(BUILD)/dvse_lane/logs/final_views_$*.log flow/final_views.tcl
+
+$(FINAL_VIEW_DIR)/dvse_lane.lef: $(FINAL_VIEW_DIR)/dvse_lane_slow.lib
+	test -f $@
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+# Timing of every mode at each corner, one session each, on the extracted
+# parasitics of the finished level.
+BACKEND_MODES   := lockstep freerun shift
+BACKEND_CORNERS := slow fast
+
+$(BUILD)/%/reports/backend.summary: $(BUILD)/%/final.odb flow/backend_report.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	for mode in $(BACKEND_MODES); do for corner in $(BACKEND_CORNERS); do \
+	  DESIGN=$* OUT_DIR=$(BUILD)/$* MODE=$$mode CORNER=$$corner STAGE=final \
+	    $(OPENROAD) $(BUILD)/$*/logs/backend_$${mode}_$${corner}.log flow/backend_report.tcl; \
+	done; done
+$(BUILD)/dvse_top/reports/backend.summary: export BLOCK_VIEWS = $(FINAL_VIEW_DIR)
+
+# ==============================================================================
+# Targets
+# ==============================================================================
+lane-final: $(BUILD)/dvse_lane/final.gds $(FINAL_LANE_VIEWS) $(BUILD)/dvse_lane/final.png
+top-final: $(BUILD)/dvse_top/final.gds
+lane-final-views: $(FINAL_LANE_VIEWS)
+backend-reports: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/backend.summary)

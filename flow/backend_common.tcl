@@ -1,0 +1,263 @@
+# ============================================================================
+# backend_common.tcl    Settings and helpers from the clock tree onward
+# ============================================================================
+
+source $::env(FLOW_DIR)/config/$design.backend.tcl
+
+set rcx_rules $kit_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Parasitic estimates
+# ----------------------------------------------------------------------------
+# The kit's clock wire estimate is a mix of thin layers, while the tree is
+# routed mostly on M5, so clock nets are estimated on that layer. The rule
+# file resets it, so this follows every read of the constraints.
+proc set_backend_parasitics {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_routing_layer-$::max_routing_layer
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree queries
+# ----------------------------------------------------------------------------
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]
+}
+
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+# The net that feeds a chain of buffers and inverters ending at this net.
+proc tree_root_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Gates, buffers and clock gates reached from the clock ports before any
+# register, each once.
+proc clock_path_insts {} {
+  set found {}
+  set nets  {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $found [$inst getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(AND|OR|NAND|NOR|AO22|ICG|BUF|INV|CKINV|HB)} $master]} {
+        continue
+      }
+      if {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      dict set found [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Among the tree's nets that drive registers directly, the one whose driver
+# lies nearest to the box, found under one root net.
+proc nearest_leaf_net {root_name box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best      NULL
+  set best_dist 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_tree_cell $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        set drives_register 1
+        break
+      }
+    }
+    if {!$drives_register || [[tree_root_net $net] getName] ne $root_name} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set dist [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "NULL" || $dist < $best_dist} {
+      set best      $net
+      set best_dist $dist
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no register tree below $root_name"
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival summary
+# ----------------------------------------------------------------------------
+# Arrivals of the rising clock at every rising-edge register and SRAM clock
+# pin, midway between early and late, by scene and clock, in the session's
+# time unit.
+proc clock_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  set pins [all_registers -clock_pins]
+  foreach sram [get_cells -quiet -filter "ref_name == $::sram_master" *] {
+    lappend pins [get_pins [get_full_name $sram]/clk]
+  }
+  foreach pin $pins {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^(DFFL|ICG)} $cell]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set times  {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene clock]} {
+          dict lappend times [list $scene $clock] [sta::time_sta_ui [$path arrival]]
+        }
+      }
+      $paths finish
+    }
+    dict for {key values} $times {
+      set low  [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      dict lappend found $key [expr {($low + $high) / 2.0}]
+    }
+  }
+  return $found
+}
+
+proc report_clock_tree_summary {{groups {}}} {
+  foreach line [clock_tree_summary $groups] {
+    puts $line
+  }
+}
+
+proc clock_tree_summary {groups} {
+  set lines    {}
+  set by_scene {}
+  set arrivals [clock_arrivals]
+  dict for {key values} $arrivals {
+    lassign $key scene clock
+    dict lappend by_scene $scene $clock
+  }
+  foreach scene [lsort [dict keys $by_scene]] {
+    set clocks [lsort [dict get $by_scene $scene]]
+    foreach group [concat [lmap clock $clocks {list $clock}] $groups] {
+      set values {}
+      foreach clock $group {
+        if {[dict exists $arrivals [list $scene $clock]]} {
+          lappend values {*}[dict get $arrivals [list $scene $clock]]
+        }
+      }
+      if {![llength $values]} {
+        continue
+      }
+      set low  [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      lappend lines [format "clock %-8s %-22s sinks %6d  insertion %7.1f .. %7.1f  mean %7.1f  spread %6.1f" \
+        $scene [join $group +] [llength $values] $low $high $mean [expr {$high - $low}]]
+    }
+  }
+  return $lines
+}
+
+# Mean arrival of a clock's registers at each corner.
+proc mean_arrivals {clock} {
+  set arrivals [clock_arrivals]
+  set means {}
+  foreach corner $::corners {
+    if {![dict exists $arrivals [list $corner $clock]]} {
+      error "no registers of $clock at $corner"
+    }
+    set values [dict get $arrivals [list $corner $clock]]
+    dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# How much later the late clock's registers are than the early clock's, at
+# each corner.
+proc clock_gaps {early late} {
+  set early_means [mean_arrivals $early]
+  set late_means  [mean_arrivals $late]
+  return [dict map {corner time} $late_means {expr {$time - [dict get $early_means $corner]}}]
+}
+
+# Delay buffers between a clock's source and its tree, one at a time, while
+# the next one is expected to shrink the larger of the corners' gaps. Loads
+# in keep (mux pins) stay on the source net.
+proc balance_root {early late keep} {
+  set block  [ord::get_db_block]
+  set source [get_full_name [get_property [get_clocks $early] sources]]
+  set bterm  [$block findBTerm $source]
+  if {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+  } else {
+    set net [[$block findITerm $source] getNet]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set name [$iterm getName]
+    if {[$iterm isInputSignal] && $name ni $keep} {
+      lappend loads $name
+    }
+  }
+  set gaps  [clock_gaps $early $late]
+  set steps {}
+  for {set count 0} {$count < $::clock_delay_limit} {incr count} {
+    set worst [tcl::mathfunc::max {*}[lmap gap [dict values $gaps] {expr {abs($gap)}}]]
+    if {[dict size $steps]} {
+      set next [tcl::mathfunc::max {*}[lmap corner [dict keys $gaps] \
+        {expr {abs([dict get $gaps $corner] - [dict get $steps $corner])}}]]
+      if {$next >= $worst} {
+        break
+      }
+    } elseif {[tcl::mathfunc::min {*}[dict values $gaps]] <= 0} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $loads \
+      -buffer_name ${early}_balance -net_name ${early}_balance]
+    set loads [list [get_full_name $buffer]/A]
+    estimate_parasitics -placement
+    set before $gaps
+    set gaps   [clock_gaps $early $late]
+    set steps  [dict map {corner gap} $before {expr {$gap - [dict get $gaps $corner]}}]
+  }
+  puts "Balance $early against $late: $count delay buffers, gap [dict map {corner gap} $gaps {format %.1f $gap}]"
+}

@@ -1,0 +1,50 @@
+# ============================================================================
+# dvse_lane.backend.tcl    Lane clock tree, routing and finishing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_buffers       {BUFx12_ASAP7_75t_L}
+set clock_cluster_size  20
+set clock_cluster_span  30
+
+# The mux legs and their enable flops come off the port nets while the
+# trees are built and stay on the ports, since each enable must settle within
+# half a cycle of its own leg. In lockstep the core_clk registers are then
+# delayed to the lane registers' mean arrival behind the mux.
+set clock_mux_pins      {u_clock_mux.u_leg_0_gate/A u_clock_mux.u_leg_1_gate/A
+                         u_clock_mux.u_leg_0_enable/CLK u_clock_mux.u_leg_0_sync/CLK
+                         u_clock_mux.u_clock_1_inverter/A}
+set clock_tree_roots    {}
+set clock_balance       {core_clk lane_clk}
+set clock_balance_groups {{core_clk lane_clk}}
+
+# The gap behind the mux is much the same at both corners, because the lane
+# tree carries more wire, while the delay chain is twice as slow at the slow
+# corner. The chain therefore stops where the larger of the two gaps is least.
+set clock_delay_buffer  BUFx2_ASAP7_75t_L
+set clock_delay_limit   40
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Hold keeps 5 ps in the block because flat timing reads hold inside a
+# partition a few picoseconds worse than the block alone. A larger margin
+# would buffer most scan inputs (1,500 of them lie within 10 ps).
+set setup_margin        5
+set hold_margin         5
+
+# Scan chains add a hold buffer to most SI pins, which passes the repair's
+# default cap of 20% of the cells.
+set hold_buffer_percent 40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment    0.15
+set clock_min_layer     M4
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route_end_iteration 64

@@ -1,0 +1,49 @@
+# ============================================================================
+# dvse_lane.tcl    Lane partition settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_blackboxes    {}
+set clock_gate_min_bits 4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_utilization    58
+set aspect_ratio        3.0
+set hardened            1
+set core_margin         1.08
+set min_routing_layer   M2
+set max_routing_layer   M6
+set pin_layer_vertical  M5
+set north_ports         {pin_drive pin_drive_en pin_in pin_valid}
+set tap_distance        25
+set macro_row_halo      {2.16 2.16}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The clock mux keeps its enable and select flops out of scan.
+set scan_chains         5
+set scan_chain_limit    1200
+set scan_first_port     0
+set scan_exclude        {*u_clock_mux*}
+set sync_stages       {*_sync.stage*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.018
+set rail_pitch          0.54
+set strap_m5            {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set strap_m6            {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set supply_pin_layer    M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.68
+set timing_mode         lockstep
+set report_modes        {lockstep freerun}

@@ -1,0 +1,41 @@
+# ============================================================================
+# finish.tcl    Fill, final checks, database, DEF and netlist
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/backend_common.tcl
+
+load_checkpoint 6_route.odb $corners
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only, because decaps placed after routing can break the
+# spacing to wires already on M1.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+save_checkpoint final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells [find_physical_only_masters] $out_dir/final.v
+
+set lefs [concat [list $tech_lef] $cell_lefs [list $sram_lef]]
+foreach view_dir [block_views] {
+  lappend lefs {*}[glob -nocomplain $view_dir/*.lef]
+}
+set file [open $out_dir/final.lefs w]
+puts $file [join $lefs "\n"]
+close $file
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/final.spef
+report_design_area
