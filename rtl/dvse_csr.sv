@@ -55,6 +55,22 @@ module dvse_csr
     ACCESS_LANE
   } access_state_t;
 
+  typedef enum logic [3:0] {
+    SELECT_NONE,
+    SELECT_ID,
+    SELECT_CONTROL,
+    SELECT_STATUS,
+    SELECT_IRQ_STATUS,
+    SELECT_IRQ_ENABLE,
+    SELECT_ROW_COUNT,
+    SELECT_LOST_ROWS,
+    SELECT_LOG_COUNT,
+    SELECT_LOG_OVERFLOW,
+    SELECT_LOG_POP,
+    SELECT_LOG_CLEAR,
+    SELECT_LOG_FIELD
+  } register_select_t;
+
   typedef enum logic [1:0] {
     MODE_IDLE,
     MODE_STOP,
@@ -72,9 +88,11 @@ module dvse_csr
   logic                halted_core;
   logic [LANES:0]      done_core;
 
+  logic [15:0]         request_byte_address;
+  register_select_t    request_register;
   logic                access_write;
   logic [13:0]         access_address;
-  logic [15:0]         byte_address;
+  register_select_t    access_register;
   logic                lane_hit;
   logic [2:0]          lane;
   logic                top_hit;
@@ -137,30 +155,47 @@ module dvse_csr
   // ----------------------------------------------------------------------------
   // Address decode
   // ----------------------------------------------------------------------------
-  assign byte_address  = {access_address, 2'b00};
-  assign lane_hit      = (byte_address >= LANE_WINDOW_BASE) & (byte_address < LANE_WINDOW_END);
-  assign lane          = byte_address[12:10] - LANE_WINDOW_BASE[12:10];
-  assign log_field_hit = (byte_address == REG_LOG_MASK) | (byte_address == REG_LOG_STAMP_LO) | (byte_address == REG_LOG_STAMP_HI);
+  // The request fields are held across the handshake, so they are decoded as
+  // they are captured. That keeps the decode and its fanout out of the read
+  // path, which gathers its values from across the die.
+  assign request_byte_address = {request_address, 2'b00};
 
   always_comb begin
-    top_hit    = 1'b1;
-    read_value = 32'd0;
-    case (byte_address)
-      REG_ID:           read_value = ID_VALUE;
-      REG_CONTROL:      read_value = {29'd0, control_force, control_mode, control_halt};
-      REG_STATUS:       read_value = {25'd0, datapath_ready, log_count[8], idle, clock_force, clocks_match, mode_busy, run_core};
-      REG_IRQ_STATUS:   read_value = {{(32 - IRQ_BITS){1'b0}}, irq_status};
-      REG_IRQ_ENABLE:   read_value = {{(32 - IRQ_BITS){1'b0}}, irq_enable};
-      REG_ROW_COUNT:    read_value = row_count;
-      REG_LOST_ROWS:    read_value = {22'd0, lost_rows};
-      REG_LOG_COUNT:    read_value = {23'd0, log_count};
-      REG_LOG_OVERFLOW: read_value = {16'd0, log_overflow};
-      REG_LOG_POP:      read_value = 32'd0;
-      REG_LOG_CLEAR:    read_value = 32'd0;
-      REG_LOG_MASK:     read_value = 32'd0;
-      REG_LOG_STAMP_LO: read_value = 32'd0;
-      REG_LOG_STAMP_HI: read_value = 32'd0;
-      default:          top_hit = 1'b0;
+    case (request_byte_address)
+      REG_ID:           request_register = SELECT_ID;
+      REG_CONTROL:      request_register = SELECT_CONTROL;
+      REG_STATUS:       request_register = SELECT_STATUS;
+      REG_IRQ_STATUS:   request_register = SELECT_IRQ_STATUS;
+      REG_IRQ_ENABLE:   request_register = SELECT_IRQ_ENABLE;
+      REG_ROW_COUNT:    request_register = SELECT_ROW_COUNT;
+      REG_LOST_ROWS:    request_register = SELECT_LOST_ROWS;
+      REG_LOG_COUNT:    request_register = SELECT_LOG_COUNT;
+      REG_LOG_OVERFLOW: request_register = SELECT_LOG_OVERFLOW;
+      REG_LOG_POP:      request_register = SELECT_LOG_POP;
+      REG_LOG_CLEAR:    request_register = SELECT_LOG_CLEAR;
+      REG_LOG_MASK:     request_register = SELECT_LOG_FIELD;
+      REG_LOG_STAMP_LO: request_register = SELECT_LOG_FIELD;
+      REG_LOG_STAMP_HI: request_register = SELECT_LOG_FIELD;
+      default:          request_register = SELECT_NONE;
+    endcase
+  end
+
+  // Read values
+  assign top_hit       = (access_register != SELECT_NONE);
+  assign log_field_hit = (access_register == SELECT_LOG_FIELD);
+
+  always_comb begin
+    case (access_register)
+      SELECT_ID:           read_value = ID_VALUE;
+      SELECT_CONTROL:      read_value = {29'd0, control_force, control_mode, control_halt};
+      SELECT_STATUS:       read_value = {25'd0, datapath_ready, log_count[8], idle, clock_force, clocks_match, mode_busy, run_core};
+      SELECT_IRQ_STATUS:   read_value = {{(32 - IRQ_BITS){1'b0}}, irq_status};
+      SELECT_IRQ_ENABLE:   read_value = {{(32 - IRQ_BITS){1'b0}}, irq_enable};
+      SELECT_ROW_COUNT:    read_value = row_count;
+      SELECT_LOST_ROWS:    read_value = {22'd0, lost_rows};
+      SELECT_LOG_COUNT:    read_value = {23'd0, log_count};
+      SELECT_LOG_OVERFLOW: read_value = {16'd0, log_overflow};
+      default:             read_value = 32'd0;
     endcase
   end
 
@@ -176,10 +211,10 @@ module dvse_csr
   // Write strobes
   // ----------------------------------------------------------------------------
   assign decoding         = (access_state == ACCESS_DECODE) & !crossing_reset;
-  assign control_write    = decoding & access_write & (byte_address == REG_CONTROL);
+  assign control_write    = decoding & access_write & (access_register == SELECT_CONTROL);
   assign control_accept   = control_write & !mode_busy;
-  assign irq_status_write = decoding & access_write & (byte_address == REG_IRQ_STATUS);
-  assign irq_enable_write = decoding & access_write & (byte_address == REG_IRQ_ENABLE);
+  assign irq_status_write = decoding & access_write & (access_register == SELECT_IRQ_STATUS);
+  assign irq_enable_write = decoding & access_write & (access_register == SELECT_IRQ_ENABLE);
 
   // A write that sets clock_force, or one made while it is set, leaves the
   // block in lockstep whatever its mode bit says.
@@ -192,9 +227,12 @@ module dvse_csr
 
   always_ff @(posedge core_clk) begin
     if (request_new) begin
-      access_write   <= request_write;
-      access_address <= request_address;
-      cfg_wdata      <= request_wdata;
+      access_write    <= request_write;
+      access_address  <= request_address;
+      access_register <= request_register;
+      lane_hit        <= (request_byte_address >= LANE_WINDOW_BASE) & (request_byte_address < LANE_WINDOW_END);
+      lane            <= request_byte_address[12:10] - LANE_WINDOW_BASE[12:10];
+      cfg_wdata       <= request_wdata;
     end
   end
 
@@ -244,10 +282,10 @@ module dvse_csr
             access_state       <= ACCESS_IDLE;
           end
 
-          if (access_write & (byte_address == REG_LOG_POP)) begin
+          if (access_write & (access_register == SELECT_LOG_POP)) begin
             log_pop <= 1'b1;
           end
-          if (access_write & (byte_address == REG_LOG_CLEAR)) begin
+          if (access_write & (access_register == SELECT_LOG_CLEAR)) begin
             log_clear <= 1'b1;
           end
         end

@@ -7,8 +7,8 @@ module dvse_ingest
 (
   input  logic                   clock,
   input  logic                   reset,
+  input  logic                   reset_sync_n,
   input  logic                   scan_en,
-  input  logic                   datapath_ready,
 
   input  logic [STREAM_BITS-1:0] s_axis_tdata,
   // verilator lint_off UNUSEDSIGNAL
@@ -48,6 +48,7 @@ module dvse_ingest
   beat_t held;
   logic  skid_valid;
   logic  skid_valid_next;
+  logic  ready_register;
   logic  accept;
   logic  held_free;
   logic  held_load;
@@ -71,25 +72,30 @@ module dvse_ingest
   // ----------------------------------------------------------------------------
   // Skid buffer
   // ----------------------------------------------------------------------------
-  // s_axis_tready comes straight from a flop for the port budget, so one beat
-  // can arrive after the decoder stops taking beats. The skid register holds it.
+  // s_axis_tready comes from a flop for the port budget, so one beat can
+  // arrive after the decoder stops taking beats. The skid register holds it.
   assign accept          = s_axis_tvalid & s_axis_tready;
   assign held_free       = !beat_valid | beat_ready;
   assign skid_valid_next = !held_free & (skid_valid | accept);
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      beat_valid    <= 1'b0;
-      skid_valid    <= 1'b0;
-      s_axis_tready <= 1'b0;
+      beat_valid     <= 1'b0;
+      skid_valid     <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
       if (held_free) begin
         beat_valid <= skid_valid | accept;
       end
-      skid_valid    <= skid_valid_next;
-      s_axis_tready <= datapath_ready & !skid_valid_next;
+      skid_valid     <= skid_valid_next;
+      ready_register <= !skid_valid_next;
     end
   end
+
+  // The reset synchronizer output asserts without a clock edge. Gating with it
+  // drops tready as soon as a reset starts, not two edges later through the
+  // registered reset.
+  assign s_axis_tready = ready_register & reset_sync_n;
 
   // ----------------------------------------------------------------------------
   // Beat registers

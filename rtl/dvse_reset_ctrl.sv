@@ -11,6 +11,7 @@ module dvse_reset_ctrl (
   input  logic force_reset,
   input  logic lane_rst,
   output logic datapath_reset_n_raw,
+  output logic datapath_reset_n_sync,
   output logic datapath_reset,
   output logic datapath_ready,
   output logic config_reset,
@@ -19,7 +20,6 @@ module dvse_reset_ctrl (
   output logic crossing_reset_apb
 );
 
-  logic datapath_reset_n_sync;
   logic config_reset_n_sync;
   logic crossing_reset_n_raw;
   logic crossing_reset_n_apb;
@@ -39,15 +39,6 @@ module dvse_reset_ctrl (
     .reset_out_n (datapath_reset_n_sync)
   );
 
-  // One register drives the lanes' vec_rst and the top units, so every
-  // core-side crossing half leaves reset on the same edge.
-  always_ff @(posedge core_clk) begin
-    datapath_reset <= !datapath_reset_n_sync;
-  end
-
-  // ----------------------------------------------------------------------------
-  // Datapath ready
-  // ----------------------------------------------------------------------------
   dvse_sync #(
     .WIDTH (1)
   ) u_lane_reset_sync (
@@ -56,19 +47,24 @@ module dvse_reset_ctrl (
     .data_out (lane_reset_core)
   );
 
-  // Ready waits for lane_rst to be seen high and then low, so a sel_clk that
-  // has not started yet cannot signal a finished lane reset.
+  // One register drives the lanes' vec_rst and the top units, so every
+  // core-side crossing half leaves reset on the same edge. It is held until
+  // lane_rst has been seen high and then low, because in freerun sel_clk
+  // stops during the reset and the sel_clk halves are only cleared once the
+  // muxes reopen.
   always_ff @(posedge core_clk) begin
-    if (datapath_reset) begin
+    if (!datapath_reset_n_sync) begin
       lane_reset_seen <= 1'b0;
-      datapath_ready  <= 1'b0;
+      datapath_reset  <= 1'b1;
     end else begin
       if (lane_reset_core) begin
         lane_reset_seen <= 1'b1;
       end
-      datapath_ready <= lane_reset_seen & !lane_reset_core;
+      datapath_reset <= !lane_reset_seen | lane_reset_core;
     end
   end
+
+  assign datapath_ready = !datapath_reset;
 
   // ----------------------------------------------------------------------------
   // Configuration reset

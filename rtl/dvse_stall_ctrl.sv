@@ -36,6 +36,7 @@ module dvse_stall_ctrl
   logic                  halt_sel;
   logic                  run_next;
   logic                  run_previous;
+  logic                  lane_reset_hold;
   logic [2:0]            reset_cycles;
 
   function automatic logic [COUNT_BITS-1:0] binary_to_gray(input logic [COUNT_BITS-1:0] value);
@@ -104,9 +105,13 @@ module dvse_stall_ctrl
   // bit of the five-bit difference keeps from starting a run.
   assign push_seen      = clock_select ? gray_to_binary(push_gray_sel) : push_count;
   assign available      = push_seen - pop_count_sel;
-  assign run_next       = !halt_sel & !lane_rst & (available != '0) & !available[COUNT_BITS-1];
+  assign run_next       = !halt_sel & !lane_reset_hold & (available != '0) & !available[COUNT_BITS-1];
   assign pop_count_next = pop_count_sel + 1'b1;
 
+  // The Gray pop count for core_clk trails the run decision by one edge and
+  // so counts only rows that the lanes have popped. A pin_clk that stops
+  // between the decision and the lane edge would otherwise hand back a FIFO
+  // slot that still holds its row.
   always_ff @(posedge sel_clk) begin
     if (sel_reset) begin
       lane_run      <= 1'b0;
@@ -118,9 +123,9 @@ module dvse_stall_ctrl
       lane_run     <= run_next;
       run_previous <= lane_run;
       halted       <= halt_sel & !lane_run & !run_previous;
+      pop_gray     <= binary_to_gray(pop_count_sel);
       if (run_next) begin
         pop_count_sel <= pop_count_next;
-        pop_gray      <= binary_to_gray(pop_count_next);
       end
     end
   end
@@ -128,19 +133,24 @@ module dvse_stall_ctrl
   // ----------------------------------------------------------------------------
   // Lane reset
   // ----------------------------------------------------------------------------
-  // lane_rst stays high for eight sel_clk cycles after the reset is released,
-  // so every lane register sees edges through the open stall gate.
+  // lane_rst follows the reset synchronizer output, which asserts without a
+  // clock. In freerun the first lane edge after the muxes reopen therefore
+  // already sees it, instead of the stale run and reset left by the stopped
+  // sel_clk. It stays high for eight sel_clk cycles after the release, so
+  // every lane register sees edges through the open stall gate.
   always_ff @(posedge sel_clk) begin
     if (sel_reset) begin
-      lane_rst     <= 1'b1;
-      reset_cycles <= '0;
-    end else if (lane_rst) begin
+      lane_reset_hold <= 1'b1;
+      reset_cycles    <= '0;
+    end else if (lane_reset_hold) begin
       reset_cycles <= reset_cycles + 1'b1;
       if (reset_cycles == RESET_CYCLES) begin
-        lane_rst <= 1'b0;
+        lane_reset_hold <= 1'b0;
       end
     end
   end
+
+  assign lane_rst = sel_reset | lane_reset_hold;
 
   // ----------------------------------------------------------------------------
   // Pop count into core_clk
@@ -172,5 +182,10 @@ module dvse_stall_ctrl
   // above eight is an overflow and a wrapped one is a read while empty.
   a_fifo_bounds : assert property (@(posedge sel_clk) disable iff (sel_reset || !checks_armed)
     (push_count - pop_count_sel) <= COUNT_BITS'(FIFO_ROWS));
+
+  // In freerun a row may only be stored once the lanes have made the pop that
+  // frees its slot, and a pop still waiting for its lane edge has not.
+  a_fifo_room : assert property (@(posedge core_clk) disable iff (datapath_reset || !checks_armed)
+    !clock_select || ((push_count - pop_count_sel + COUNT_BITS'(lane_run)) <= COUNT_BITS'(FIFO_ROWS)));
 
 endmodule

@@ -42,6 +42,7 @@ module dvse_top
   logic                              apb_root;
   logic                              sel_clk;
   logic                              datapath_reset_n_raw;
+  logic                              datapath_reset_n_sync;
   logic                              datapath_reset;
   logic                              datapath_ready;
   logic                              config_reset;
@@ -176,6 +177,7 @@ module dvse_top
     .force_reset           (clock_force),
     .lane_rst              (lane_rst),
     .datapath_reset_n_raw  (datapath_reset_n_raw),
+    .datapath_reset_n_sync (datapath_reset_n_sync),
     .datapath_reset        (datapath_reset),
     .datapath_ready        (datapath_ready),
     .config_reset          (config_reset),
@@ -190,8 +192,8 @@ module dvse_top
   dvse_ingest u_ingest (
     .clock           (core_root),
     .reset           (datapath_reset),
+    .reset_sync_n    (datapath_reset_n_sync),
     .scan_en         (scan_en),
-    .datapath_ready  (datapath_ready),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tuser    (s_axis_tuser),
     .s_axis_tlast    (s_axis_tlast),
