@@ -68,7 +68,10 @@ set stall       [get_ports {lane_run lane_rst}]
 set pin_outputs [get_ports {pin_drive* pin_valid}]
 set pin_inputs  [get_ports pin_in*]
 
-set_input_delay  {*}$lane -max [expr {0.60 * $core_period}] $stall
+# The stall broadcast gets 45% of the period outside the lane, since the top
+# drives it from one register straight up the channel, while inside it fans
+# out to the reset of about 800 flops.
+set_input_delay  {*}$lane -max [expr {0.45 * $core_period}] $stall
 set_input_delay  {*}$lane -min 0.0                          $stall
 set_output_delay {*}$lane -max [expr {0.50 * $core_period}] $pin_outputs
 set_output_delay {*}$lane -min 0.0                          $pin_outputs

@@ -9,24 +9,25 @@ The architecture was reviewed before design work by reviewers who had no part
 in it, and a second review of the same plan followed. Each reviewer worked
 concrete cases through the plan and reported the faults that could be shown.
 The findings of the first review (DR) and the second (SR) are listed below with
-the fix now in Dahlonega-VSE Specification and the test or run that covers
-each.
+the fix now in Dahlonega-VSE Specification and the testbench run or project
+script that covers each. A check that is not yet written or not yet run is
+marked open.
 
-=====  ======  ============================================  ============================================  ==========================
+=====  ======  ============================================  ============================================  ==============================
 ID     Sev.    Failing case                                  Fix                                           Covered by
-=====  ======  ============================================  ============================================  ==========================
-DR-1   high    With the counts crossing two-flop             In lockstep the counts cross through a mux    workload,
-               synchronizers in lockstep, a row's credit     selected by the mode on timed paths, and the  freerun_workload, FIFO
-               returns after nine cycles for eight FIFO      pop is counted when run is set. The loop is   occupancy assertions
-               rows, giving 889 rows per 1,000 cycles (727   read in cycle 0, pop at edge 4, credit in
-               with three flops).                            cycle 3. Freerun keeps Gray synchronizers,
-                                                             8.2 ns against 10 ns.
+=====  ======  ============================================  ============================================  ==============================
+DR-1   high    With the counts crossing two-flop             In lockstep the counts cross through a mux    workload, freerun_throughput,
+               synchronizers in lockstep, a row's credit     selected by the mode on timed paths, and the  FIFO assertions in every run
+               returns after nine cycles for eight FIFO      pop is counted when run is set. A credit is
+               rows, giving 889 rows per 1,000 cycles (727   held 4 cycles from the read decision to the
+               with three flops).                            next decision that reuses it. Freerun keeps
+                                                             Gray synchronizers, 9.4 ns against 10 ns.
 DR-2   high    LITERAL 1 then ALTERNATE 5 at 4:1: the next   One assembly register per slice, filled       workload
                literal would overwrite the second-last row   while earlier rows play, and the next header
                still being played, so the decoder waits and  taken during emission.
                reaches 750 rows per 1,000 cycles.
-DR-3   medium  A figure counted per lane cycle is 1,000      The figure counts rows at the pins per 1,000  workload,
-               even with stalls, and compression counted     core_clk cycles, and compression counts all   literal_only_rate
+DR-3   medium  A figure counted per lane cycle is 1,000      The figure counts rows at the pins per 1,000  workload, literal_only_rate
+               even with stalls, and compression counted     core_clk cycles, and compression counts all
                without headers makes LITERAL 1 then REPEAT   stream bits.
                3 look like 4:1 (6 beats, 4 rows).
 DR-4   high    At the end of a test lane_clk stops with its  FLUSH opcode, and a test ends with FLUSH 2    flush_end_of_test
@@ -37,7 +38,7 @@ DR-5   medium  All lanes failing on each row wrap a          The log stops at 25
                circular log within about 260 cycles and      rest, software frees records with LOG_POP,
                overwrite the first fails before APB can      lanes count dropped records and the counters
                read them.                                    count all fails.
-DR-6   high    With synchronous resets the stall gate        ``lane_rst`` from the stall controller opens  reset_xcheck,
+DR-6   high    With synchronous resets the stall gate        ``lane_rst`` from the stall controller opens  scripts/reset_xcheck,
                closes in reset. Lane registers see no edge,  the gates for 8 sel_clk cycles and releases   reset_mid_traffic
                lanes start at different read pointers and    all lanes on one edge. Software registers
                ``pin_drive_en`` is unknown.                  run on lane_clk_free.
@@ -46,8 +47,8 @@ DR-7   high    pin_clk stops high in freerun: a latch leg    Mux legs are an AND
                the mode change hangs and a lane read holds   and ``clock_force``. A lane access without
                PREADY low. In lockstep without pin_clk a     an answer in 256 core_clk cycles ends with
                stray leg-1 enable blocks core_clk.           PSLVERR.
-DR-8   high    Switching to freerun while running, the nine  Mode-change sequence: halt, wait for run low  mode_switch
-               muxes take their first new edge up to a       for two sel_clk cycles, switch, wait for all
+DR-8   high    Switching to freerun while running, the nine  Mode-change sequence: halt, wait for run low  mode_switch,
+               muxes take their first new edge up to a       for two sel_clk cycles, switch, wait for all  scripts/run_mux_sim.sh
                cycle apart, and one lane pops one row fewer  nine done signals, release run on one edge.
                and stays behind.
 DR-9   high    ``core_rst_n`` alone in freerun clears the    Both halves of each crossing share one        reset_mid_traffic,
@@ -55,16 +56,17 @@ DR-9   high    ``core_rst_n`` alone in freerun clears the    Both halves of each
                stale rows play. A reset of one side of the   answers PSLVERR while the logic behind them   reset_minimum_length
                APB handshake loses or replays an access.     is in reset. Each reset lasts at least 20
                                                              ns.
-DR-10  high    At 52% over top cells and SRAMs only, the     Utilization as OpenROAD reports it, lanes     check_floorplan on the
-               die is about 432 x 216 um, leaving 7 um       and SRAMs counted: 514 x 257 um with a 45 um  first top floorplan
-               under the SRAM band and 12 um for the 16.72   south strip and a 45 um east end.
+DR-10  high    At 52% over top cells and SRAMs only, the     Utilization as OpenROAD reports it, lanes     scripts/check_floorplan.tcl
+               die is about 432 x 216 um, leaving 7 um       and SRAMs counted: 514 x 257 um with a 45 um  and scripts/utilization.py on
+               under the SRAM band and 12 um for the 16.72   south strip and a 45 um east end.             the top floorplan
                um wide fail-log SRAM.
-DR-11  medium  The top's M8 and M9 supply mesh lies outside  The top grid ends at M7 with supply pins on   signoff routing check of
-               its M1 to M7 layers.                          M7 straps over the whole die.                 the supply layer, top IR
-                                                                                                           drop within 2%
-DR-12  low     The clock chain with RVT cells gives about    LVT clock cells, 500 ps budget.               insertion delay check
-               530 ps of core_clk insertion against the 500                                                across the hierarchy
-               ps plan.
+DR-11  medium  The top's M8 and M9 supply mesh lies outside  The top grid ends at M7 with supply pins on   scripts/check_floorplan.tcl
+               its M1 to M7 layers.                          M7 straps over the whole die.                 for the supply layers. Top IR
+                                                                                                           drop within 2% is open, not
+                                                                                                           run yet.
+DR-12  low     The clock chain with RVT cells gives about    LVT clock cells, 500 ps budget.               Open, because the insertion
+               530 ps of core_clk insertion against the 500                                                delay check across the
+               ps plan.                                                                                    hierarchy is not written yet.
 SR-1   high    With literals only, lane_clk runs one cycle   Capture, expect delay and compare run on      compare_under_stalls
                in four. A delay line moving on lane_clk      lane_clk_free with a valid bit, and
                compares row 100 with the response to row     ``pin_valid`` marks each new row for the
@@ -86,11 +88,15 @@ SR-4   high    pin_clk stops in freerun with run high. The   A mode change that 
                with run high lets the lanes open on          ``mode_abort`` and loads ``LOST_ROWS``.
                different edges.                              ``clock_force`` also holds the datapath
                                                              reset.
-SR-5   high    ``pin_rst_n`` clears leg 1 in freerun, so     The stall controller's reset synchronizer     reset_mid_traffic in
-               sel_clk and lane_clk stop for the whole       runs on sel_clk and cannot release before     freerun,
-               reset and no synchronous reset takes effect.  the muxes reopen. ``lane_rst`` is then held   reset_minimum_length,
-                                                             for 8 sel_clk cycles with the gates open.     reset_xcheck
+SR-5   high    ``pin_rst_n`` clears leg 1 in freerun, so     The stall controller's reset synchronizer     reset_mid_traffic in freerun,
+               sel_clk and lane_clk stop for the whole       runs on sel_clk and cannot release before     reset_in_transfer_cycles,
+               reset and no synchronous reset takes effect.  the muxes reopen. ``lane_rst`` asserts with   reset_minimum_length,
+                                                             that synchronizer, so the first lane edge     scripts/reset_xcheck
+                                                             after the muxes reopen is a reset edge. It
+                                                             falls 8 sel_clk cycles after the release,
+                                                             with the gates open, and the core side stays
+                                                             in reset until it has fallen.
 SR-6   medium  The history that REPEAT, ALTERNATE and FLUSH  Only literal rows enter the history. Both     stream_commands
                leave was undefined. A, B, REPEAT 1,          sequences of the review are given as
                ALTERNATE 2 could give B B or A B.            examples in the specification.
-=====  ======  ============================================  ============================================  ==========================
+=====  ======  ============================================  ============================================  ==============================

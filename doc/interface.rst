@@ -341,8 +341,9 @@ apb_prdata        = 1, ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. While the CSR
 irq               0 while ``core_rst_n`` is low and after it, since ``IRQ_ENABLE`` is 0. After
                   ``apb_rst_n`` alone it follows ``IRQ_STATUS`` again once the slave is
                   released.
-pin_valid         holds its last value while lane_clk_free is stopped, and is 0 from the first
-                  lane_clk_free edge with ``lane_rst`` high until the first row is played
+pin_valid         0 from the first lane_clk_free edge after the datapath reset asserts until the
+                  first row is played, in both modes. In freerun that is the first edge after
+                  the muxes reopen. While lane_clk_free is stopped it holds its last value.
 pin_drive,        0 (pins not driven) from the third lane_clk edge with ``lane_rst`` high until
 pin_drive_en      the first valid row reaches the output register
 ================  ==============================================================================

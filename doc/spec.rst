@@ -40,7 +40,7 @@ dvse_bank_pair (8)  core_clk     two SRAMs for even and odd rows, write data, re
 dvse_bank_ctrl      core_clk     write and read pointers, parity arbitration, bank fill,
                                  FIFO credit
 dvse_stall_ctrl     sel_clk      push and pop counts, run decision, ``lane_run`` and
-                                 ``lane_rst`` registers
+                                 ``lane_rst``
 dvse_fail_merger    core_clk     round-robin over the lanes' records, fail-log writes
 dvse_apb_slave      apb_clk      APB slave, toggle handshake into core_clk
 dvse_csr            core_clk     registers, mode-change sequence, lane configuration bus,
@@ -222,6 +222,12 @@ lane_clk edge pops one row from each FIFO. Bank control issues a bank read only
 while fewer than 8 rows have been read and not yet popped, so a row in the SRAM
 or in R1 also holds a credit.
 
+In lockstep the pop count reaches bank control as soon as the pop is counted.
+In freerun the pop count sent to core_clk is taken at the lane pop edge, one
+sel_clk edge after the run decision, and so counts only rows that the lanes
+have popped. A pin_clk that stops between the decision and the pop therefore
+cannot return a slot that still holds its row.
+
 The loop from a pop to the read that refills its slot must fit within the eight
 rows of the FIFO for one row to be played in each lane cycle. The loop in each
 mode is given below. The read decision is registered at edge D, one cycle
@@ -234,12 +240,13 @@ lockstep    directly, through a mux selected    decision at edge D, bank read in
             by the mode (timed paths)           push count at D+2, pop counted at D+3, lane
                                                 pop at D+4, next decision with the returned
                                                 credit at D+4 (a credit is held 4 cycles)
-freerun     two-flop Gray synchronizers in      at most 5 core_clk + 3 pin_clk cycles
-            each direction                      (8.2 ns), against 10 ns for 8 rows
+freerun     two-flop Gray synchronizers in      at most 5 core_clk + 4 pin_clk cycles
+            each direction                      (9.4 ns), against 10 ns for 8 rows
 ==========  ==================================  ===========================================
 
 A lane FIFO must not overflow, and must not be read while empty. Assertions in
-the RTL check both.
+the RTL check both, and in freerun a further assertion checks that no row is
+stored before the lanes have made the pop that frees its slot.
 
 3.4 Halt
 --------
@@ -298,10 +305,12 @@ took a valid row. It is 0 during stalls, when the pins hold the last row. The
 board must advance only on rows with ``pin_valid`` = 1, because a stalled row
 cannot otherwise be told from a repeated one.
 
-While lane_clk_free is stopped (a datapath reset in freerun, or a stopped
-pin_clk), ``pin_valid`` holds its last value. It is 0 from the first
-lane_clk_free edge with ``lane_rst`` high. The board must therefore ignore
-``pin_valid`` while it holds ``pin_rst_n`` low.
+``pin_valid`` is 0 from the first lane_clk_free edge after a datapath reset
+asserts, in both modes, because ``lane_rst`` asserts with the reset (section
+8.1). In freerun the reset stops lane_clk_free, and that edge is the first one
+after the muxes reopen. While lane_clk_free is stopped (a datapath reset in
+freerun, or a stopped pin_clk), ``pin_valid`` holds its last value. The board
+must therefore ignore ``pin_valid`` while it holds ``pin_rst_n`` low.
 
 4.4 Capture and Compare
 -----------------------
@@ -427,9 +436,9 @@ harmless because the datapath is then in reset.
 Its enable is ``lane_run`` or ``lane_rst`` and its test enable is ``scan_en``.
 The top has a ninth ``dvse_clock_mux`` (``u_sel_clock_mux``) with the same
 select, force and clear as the lanes, whose output is sel_clk. The stall
-controller registers ``lane_run`` and ``lane_rst`` on sel_clk, and both reach
-all eight stall gates in one cycle in each functional mode. All lanes therefore
-stop and restart on the same edge.
+controller registers ``lane_run`` on sel_clk and releases ``lane_rst`` on a
+sel_clk edge (section 8.1), and both reach all eight stall gates in one cycle
+in each functional mode. All lanes therefore stop and restart on the same edge.
 
 6.4 Test Clock Muxes
 --------------------
@@ -511,14 +520,21 @@ leg-1 clear           datapath reset, before        leg-1 enable flop and synchr
 
 Both halves of each crossing share one reset. A reset of one domain alone
 therefore leaves no count, pointer or toggle pair split. The top has one
-core_clk synchronizer for the datapath reset, which drives ``vec_rst`` of all
-lanes through one register, and all lane write sides leave reset on one
-core_clk edge. A second synchronizer, clocked by sel_clk, resets the stall
-controller, which then holds ``lane_rst`` high for 8 sel_clk cycles with the
-stall gates open and releases all lanes on one edge. In freerun, sel_clk and
-lane_clk stop while the datapath reset clears leg 1. The lane registers are
-then cleared by the ``lane_rst`` cycles that follow once the muxes have
-reopened.
+core_clk synchronizer for the datapath reset, followed by one register that
+drives ``vec_rst`` of all lanes and every core_clk unit of the datapath. A
+second synchronizer, clocked by sel_clk, resets the stall controller.
+``lane_rst`` asserts together with the output of this synchronizer, without a
+clock edge, and falls on one sel_clk edge 8 sel_clk cycles after the
+synchronizer releases. The stall gates are open while ``lane_rst`` is high, and
+all lanes leave reset on one edge.
+
+The core_clk register is held until ``lane_rst`` has been seen high and then
+low in core_clk. The whole core side, the lanes' write sides included, thus
+stays in reset until the lane side is clear and then leaves it on one core_clk
+edge. In freerun, sel_clk and lane_clk stop while the datapath reset clears leg
+1. Because ``lane_rst`` is already high, the first lane_clk_free edge after the
+muxes reopen is a reset edge, and the lane registers are cleared by the
+``lane_rst`` cycles that follow.
 
 8.2 Reset of One Domain
 -----------------------
@@ -564,13 +580,15 @@ freerun     14 pin_clk + 6 core_clk cycles or less      leg 1 reopening (3 pin_c
                                                         synchronizer back
 ==========  ==========================================  =====================================
 
-The lane's core side (record read side and the core half of the configuration
-handshake) stays in reset until ``lane_rst`` has been seen high and then low in
-core_clk, so it cannot leave reset ahead of the lane clock side. The APB slave
-serves accesses from the fourth apb_clk edge after the last of ``apb_rst_n``
-and ``core_rst_n`` is released. No port accepts a transfer while the logic
-behind it is in reset. The port behaviour during and after a reset is given in
-Dahlonega-VSE Ports and Registers, section 6.
+The whole core side stays in reset until ``lane_rst`` has been seen high and
+then low in core_clk (section 8.1), so it cannot leave reset ahead of the lane
+clock side. The APB slave serves accesses from the fourth apb_clk edge after
+the last of ``apb_rst_n`` and ``core_rst_n`` is released. No port accepts a
+transfer while the logic behind it is in reset. ``s_axis_tready`` is gated by
+the output of the core_clk datapath reset synchronizer, which asserts without a
+clock edge, so it falls as soon as a datapath reset asserts. The port behaviour
+during and after a reset is given in Dahlonega-VSE Ports and Registers, section
+6.
 
 9. Mode Change
 ==============
@@ -794,49 +812,84 @@ the fail counters and the fail log. Its board model answers row k, loaded into
 the output register at edge E0, at the capture edge E0+D (section 4.4), and
 advances only on rows with ``pin_valid`` = 1. The self-checking top-level
 testbench is written from this specification and compares the design against
-the model. Each case starts after a datapath reset. The tests are listed below.
+the model. Each case starts after a datapath reset. The testbench's runs are
+listed below.
 
 ========================  ===============================================================
-Test                      Checks
+Run                       Checks
 ========================  ===============================================================
 workload                  LITERAL 1 + REPEAT 5 and LITERAL 1 + ALTERNATE 5 groups with
                           ``s_axis_tvalid`` held high, over at least 2,000 core_clk
                           cycles, also the activity run for power
 literal_only_rate         LITERAL 600 alone, so the lane clock stalls three cycles in
                           four and the figure falls to the model's rate
-freerun_workload          the workload in freerun, one row per pin_clk cycle
+freerun_throughput        the workload in freerun, one row per pin_clk cycle
 stream_commands           the format and override codes, the history examples of
                           section 2.1, the error cases of section 2.2
 flush_end_of_test         a test that ends with FLUSH, its last literal row driven and
-                          compared
+                          compared, then the access rules of the register map
 fail_log_burst            all lanes failing on each row, the first records kept in
                           order, ``LOG_OVERFLOW`` and ``RECORD_DROPS`` as the model's
-compare_under_stalls      a stalling stream with round trips of 1 to 8 cycles gives the
-                          model's fails and stamps
-mode_switch               mode changes in both directions at random phases with run
-                          active, rows neither lost nor repeated
+compare_under_stalls      a stalling stream with round trips of 8 cycles and of
+                          ``EXPECT_DEPTH`` cycles gives the model's fails and stamps, in
+                          lockstep and in freerun
+mode_switch               mode changes in both directions at random rows with run
+                          active, rows neither lost nor repeated, then a halt
 pin_clk_stop              pin_clk stopped high and low, lane access time-out, mode change
                           abort, recovery with ``clock_force``, lockstep without pin_clk
 reset_mid_traffic         each reset alone in mid-traffic in both modes, an access in the
                           first cycle after the release, all lanes in step afterwards
-reset_in_transfer_cycles  each reset in each cycle of a transfer between clocks
+reset_in_transfer_cycles  each reset at stepped offsets over the push and pop crossing,
+                          an APB write, a lane register write and records in flight
 reset_minimum_length      20 ns resets alone and together from a random start state
 ========================  ===============================================================
 
-The testbench prints the figures below. Each must lie within the model's range
-for its case.
+In every run the testbench also checks that the rows at the pins are the
+model's, in order and without a duplicate or a hole, that all eight
+``pin_valid`` bits are equal in every lane cycle, that ``s_axis_tready`` is 0
+while ``core_rst_n`` or ``pin_rst_n`` is low and in the first cycle after the
+release, and that every APB access ends within 80 apb_clk cycles. The FIFO
+assertions of section 3.3 are active in every run.
 
-=======================================  ===================================  ==========
-Figure                                   Measured as                          Required
-=======================================  ===================================  ==========
-``lockstep_rows_per_1000_cycles``        rows reaching the pins per 1,000     1,000
-                                         core_clk cycles, workload
-``literal_only_rows_per_1000_cycles``    the same, LITERAL 600 alone          249 to 250
-``freerun_rows_per_1000_pin_cycles``     rows per 1,000 pin_clk cycles        1,000
-=======================================  ===================================  ==========
+The runs print the figures below. Each must lie within the model's range for
+its case, and the last column gives the result of the run named.
 
-The project's own scripts cover the rest. A four-state simulation in Icarus
-(``reset_xcheck``) shows no unknown control output after each reset, with and
-without pin_clk. A scan shift simulation passes a pattern through each chain.
-The clock mux is simulated switching in both directions at random phases, and
-the shortest lane_clk pulse must be at least 400 ps.
+=======================================  =============================  ==================  ==========  ======
+Figure                                   Measured as                    Run                 Required    Result
+=======================================  =============================  ==================  ==========  ======
+``lockstep_rows_per_1000_cycles``        rows reaching the pins per     workload            1,000       1,000
+                                         1,000 core_clk cycles
+``literal_only_rows_per_1000_cycles``    the same, LITERAL 600 alone    literal_only_rate   249 to 250  250
+``freerun_rows_per_1000_pin_cycles``     rows reaching the pins per     freerun_throughput  1,000       1,000
+                                         1,000 pin_clk cycles
+=======================================  =============================  ==================  ==========  ======
+
+The project's own scripts cover the rest, as listed below.
+
+===========================  ==================================================================
+Script                       Checks
+===========================  ==================================================================
+scripts/run_mux_sim.sh       12 mode changes for each seed at random times while rows flow,
+                             the shortest pulse on every lane_clk, lane_clk_free and sel_clk
+                             net, and the same rising edges on the eight gated lane_clk nets
+scripts/reset_xcheck         four-state simulation in Icarus, no unknown control output after
+                             each reset, with and without pin_clk, in both modes
+scripts/scan_shift_sim       a pattern shifted through each scan chain
+scripts/slvt_share.py        SLVT share of a mapped netlist, 35% or less
+scripts/utilization.py       utilization and outline of a placed database
+scripts/check_floorplan.tcl  utilization, aspect, channels, lane and SRAM placement, routing
+                             and supply layers and scan chains of a floorplan
+===========================  ==================================================================
+
+The clock mux simulation prints the figure below.
+
+=======================  =====================================  ======================  ========  ======
+Figure                   Measured as                            Script                  Required  Result
+=======================  =====================================  ======================  ========  ======
+``mux_min_pulse_ps``     shortest high or low pulse on the      scripts/run_mux_sim.sh  400 ps    444 ps
+                         lane clock and sel_clk nets over all
+                         mode changes and seeds
+=======================  =====================================  ======================  ========  ======
+
+A check of the core_clk insertion delay across the hierarchy (section 12) is
+not written yet, and that target stands open.

@@ -1,0 +1,70 @@
+# Dahlonega-VSE
+
+Dahlonega-VSE is the vector streaming and compare engine of an emulation
+accelerator. It takes compressed test vectors on a 256-bit AXI4-Stream,
+expands them into 1,024-bit rows (256 pins with drive, drive enable, expect and
+mask bits), and plays one row per lane cycle on eight lanes of 32 pins. Each
+lane drives its pins, captures the board's response, compares it with the
+delayed expect bits and returns fail records, which the top merges into a fail
+log read over APB. The block is built in ASAP7 for 1.125 GHz at the SS corner
+(0.63 V, 100 C) as one hardened lane (`dvse_lane`) placed eight times under a
+top (`dvse_top`) that holds all 17 SRAMs. It runs in three modes on one layout:
+lockstep (lanes on core_clk), freerun (lanes on the board's pin_clk) and scan
+shift.
+
+![Placed top level](doc/images/dvse_top_placed.png)
+
+The specification is `doc/spec.rst`, the ports and registers are in
+`doc/interface.rst`, and the review findings with their covering tests are in
+`doc/design_review.rst`.
+
+## Status
+
+The design is **not signed off**. Both levels are synthesized at full size,
+floorplanned, gridded and placed; clock trees, routing and the full sign-off
+run are the next work. The figures below come from the runs recorded in
+`runs/`, on the commit named in each record.
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| Lockstep throughput, rows per 1,000 core_clk cycles | 1,000 | 1,000 | bench `test=workload` |
+| Freerun throughput, rows per 1,000 pin_clk cycles | 1,000 | 1,000 | bench `test=freerun_throughput` |
+| Shortest lane_clk pulse over mux switches | 400 ps | 444 ps | `scripts/run_mux_sim.sh` |
+| All lanes stop and restart on the same edge | required | met | `scripts/run_mux_sim.sh`, every bench run |
+| Lane cells (planned 24,000) | informative | 13,869 placed | r02 |
+| Top own cells (planned 17,000) | informative | 19,157 placed | r03 |
+| Lane starting utilization, aspect | 58%, 3:1 | 58.3%, 3.005:1 | r02 |
+| Top starting utilization, aspect | 52%, 2:1 | 52.7%, 2.015:1 | r03 |
+| Channels between lanes | 12 um or less | 11.2 um | r03 |
+| SLVT share of cells | 35% or less | lane 10.0%, top 6.7% | r02, r03 |
+| Placed setup WNS, lane, lockstep / freerun | within 5% of period | -54.6 / +37.5 ps | r02 |
+| Placed setup WNS, top, lockstep / freerun | within 5% of period | -205.5 / -205.5 ps | r03 |
+| Setup and hold in all modes, SS and FF, routed | 0 ps | not run yet | |
+| Skew per domain across levels | 100 ps | not run yet | |
+| core_clk insertion | 600 ps | not run yet | |
+| Static IR drop, lane / top | 1% / 2% | not run yet | |
+
+Open items are listed in `signoff/pending` (sign-off checks) and `tb/pending`
+(testbench runs).
+
+## Tools
+
+The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, KLayout, Verilator,
+Icarus Verilog, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME/platforms/asap7`. Sign-off uses the installed `signoff` command,
+configured in `signoff/` for each level; only its SIGNOFF PASS counts as signed
+off.
+
+## Use
+
+| Command | Does |
+|---|---|
+| `bash .ci/run` | the landing checks: bench, early sign-off, lane placement, floorplan check |
+| `make lane` / `make top` | synthesis through placement of a level, with timing reports |
+| `make lane-views` | the lane's LEF and Liberty views for the top |
+| `signoff run signoff/dvse_top.toml --only bench --out build/so_bench` | the testbench runs |
+| `python3 -m unittest discover -s model -p 'test_*.py'` | the reference model's own tests |
+| `scripts/run_mux_sim.sh` | the clock mux pulse-width and same-edge simulation |
+| `scripts/reset_xcheck` | the four-state reset simulation |
+
+`build/` holds every result and is not committed.
