@@ -114,7 +114,9 @@ The slave follows APB with ``apb_pready`` and ``apb_pslverr``. All transfers
 are 32 bits wide, and ``apb_paddr[1:0]`` is ignored. The slave launches each
 access at the setup-phase edge and carries it into core_clk by a toggle
 handshake, so every transfer has wait states. ``apb_prdata`` is valid in the
-cycle in which ``apb_pready`` is 1 for a read. The transfer lengths, setup
+cycle in which ``apb_pready`` is 1 for a read. ``apb_prdata`` and
+``apb_pslverr`` change only in a cycle with ``apb_pready`` = 1, and keep the
+last transfer's values until the next one ends. The transfer lengths, setup
 phase included, are given below.
 
 ===========================================  =============================================

@@ -288,6 +288,22 @@ def case_history_reset():
     return case
 
 
+def case_pin_counts():
+    case = Case("pin_counts", 9)
+
+    # Pin p of lane L fails ((p + 5L) mod 32) + 1 times, so every counter
+    # ends at its own value and no two pins of a lane read alike. Rows are
+    # spaced as in log_overflow, which keeps the log exact.
+    counts = [[(pin + 5 * lane) % model.PINS + 1 for pin in range(model.PINS)] for lane in range(model.LANES)]
+    for index in range(model.PINS):
+        errors = [sum(1 << pin for pin in range(model.PINS) if counts[lane][pin] > index)
+                  for lane in range(model.LANES)]
+        case.literal([case.row(errors, masks=UNMASKED)])
+        case.idle(19)
+    case.flush()
+    return case
+
+
 CASE_BUILDERS = [
     case_workload,
     case_literal_only,
@@ -297,6 +313,7 @@ CASE_BUILDERS = [
     case_fail_burst,
     case_stream_errors,
     case_history_reset,
+    case_pin_counts,
 ]
 
 

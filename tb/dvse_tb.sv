@@ -85,7 +85,7 @@ module dvse_tb;
   initial begin
     real watchdog_ns;
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
-      watchdog_ns = 200000.0;
+      watchdog_ns = 300000.0;
     #(watchdog_ns);
     bus.fail($sformatf("watchdog: the test did not finish within %0.0f ns", watchdog_ns));
     finish_run();

@@ -207,12 +207,33 @@ interface dvse_tb_if;
   int          source         = 0;
   bit          checks_armed   = 0;
   logic [31:0] control_shadow = '0;
+  logic [31:0] lost_rows      = '0;
   int unsigned apb_accesses   = 0;
   int          expect_depth   = 16;
 
   function automatic bit datapath_in_reset();
     return !core_rst_n || !pin_rst_n;
   endfunction
+
+  // ==========================================================================
+  // APB response hold
+  // ==========================================================================
+  // PSLVERR and PRDATA keep the values of the last transfer until the next
+  // one ends, so they may change only in a cycle with PREADY high.
+  logic        pslverr_held      = 1'b0;
+  logic [31:0] prdata_held       = '0;
+  bit          apb_hold_reported = 0;
+
+  always @(negedge apb_clk) begin
+    if (checks_armed && !apb_pready && !apb_hold_reported &&
+        (apb_pslverr !== pslverr_held || apb_prdata !== prdata_held)) begin
+      fail($sformatf("apb_pslverr %b, apb_prdata 0x%08h changed to %b, 0x%08h between transfers",
+                     pslverr_held, prdata_held, apb_pslverr, apb_prdata));
+      apb_hold_reported = 1'b1;
+    end
+    pslverr_held = apb_pslverr;
+    prdata_held  = apb_prdata;
+  end
 
   // ==========================================================================
   // Stream driver
@@ -309,6 +330,8 @@ interface dvse_tb_if;
   bit          reset_clock_runs     = 0;
   bit          reset_valid_reported = 0;
   int unsigned row_index            = 0;
+  bit          pins_cleared         = 0;
+  bit          pins_reported        = 0;
   longint      lane_cycles          = 0;
 
   pins_t       expected_pins[$];
@@ -375,6 +398,14 @@ interface dvse_tb_if;
         if (valid != 0) begin
           check_row(valid, drive, drive_en);
           counted = 1'b1;
+        end else if (row_index == 0) begin
+          // Undriven from the reset until the first valid row
+          if (drive == 0 && drive_en == 0)
+            pins_cleared = 1'b1;
+          else if (pins_cleared && !pins_reported) begin
+            fail($sformatf("pins driven (drive %h, en %h) before the first row after a reset", drive, drive_en));
+            pins_reported = 1'b1;
+          end
         end
       end
       MON_FREE: begin
@@ -393,9 +424,10 @@ interface dvse_tb_if;
       end
       MON_WAIT_CLEAR: begin
         if (valid == 0) begin
-          monitor   = MON_RUN;
-          row_index = 0;
-          this_row  = 0;
+          monitor      = MON_RUN;
+          row_index    = 0;
+          this_row     = 0;
+          pins_cleared = 1'b0;
         end
       end
       default: ;
@@ -461,6 +493,7 @@ interface dvse_tb_if;
         if (!core_rst_n) begin
           mode           = 0;
           control_shadow = 32'h0;
+          lost_rows      = 32'h0;
         end
       end else if (monitor == MON_RESET) begin
         monitor = MON_WAIT_CLEAR;

@@ -252,22 +252,42 @@ package dvse_tb_pkg;
       beats.push_back(beat);
     endfunction
 
-    function void literal(int unsigned count);
+    // With masked_errors set, the expect bits of masked pins differ from the
+    // drive, which must not fail
+    function void literal(int unsigned count, bit masked_errors = 0);
       header(OP_LITERAL, count);
       for (int unsigned r = 0; r < count; r++) begin
         row_t row = random_row();
-        for (int k = 0; k < BEATS_PER_ROW; k++) begin
-          beat_t beat;
-          beat.valid = 1;
-          beat.last  = 0;
-          beat.user  = 8'h00;
-          beat.data  = row[256*k +: 256];
-          beats.push_back(beat);
-        end
-        rows.push_back(row);
-        second = last;
-        last   = row;
+        if (masked_errors)
+          for (int lane = 0; lane < LANES; lane++)
+            row[128*lane + 64 +: 32] ^= random.word() & row[128*lane + 96 +: 32];
+        literal_data(row);
       end
+    endfunction
+
+    function void literal_data(row_t row);
+      for (int k = 0; k < BEATS_PER_ROW; k++) begin
+        beat_t beat;
+        beat.valid = 1;
+        beat.last  = 0;
+        beat.user  = 8'h00;
+        beat.data  = row[256*k +: 256];
+        beats.push_back(beat);
+      end
+      rows.push_back(row);
+      second = last;
+      last   = row;
+    endfunction
+
+    // One literal row that fails on every pin of every lane
+    function void literal_failing();
+      row_t row;
+      header(OP_LITERAL, 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [31:0] drive = random.word();
+        row[128*lane +: 128] = make_slice(drive, random.word(), ~drive, 32'h0);
+      end
+      literal_data(row);
     endfunction
 
     function void repeat_rows(int unsigned count);
@@ -310,6 +330,17 @@ package dvse_tb_pkg;
       longint      key  = {32'(lane), 32'(row_index)};
       if (!mask[pin]) begin
         flips[key] = (flips.exists(key) ? flips[key] : 32'h0) ^ (32'h1 << pin);
+        if (flips[key] == 0)
+          flips.delete(key);
+      end
+    endfunction
+
+    // Flips on a random set of unmasked pins
+    function void flip_many(int lane, int unsigned row_index);
+      logic [31:0] pins = random.word() & ~rows[row_index][128*lane + 96 +: 32];
+      longint      key  = {32'(lane), 32'(row_index)};
+      if (pins != 0) begin
+        flips[key] = (flips.exists(key) ? flips[key] : 32'h0) ^ pins;
         if (flips[key] == 0)
           flips.delete(key);
       end

@@ -346,6 +346,9 @@ package dvse_tb_test_pkg;
       if (!irq_status[IRQ_MODE_DONE])
         bus.fail($sformatf("%s: IRQ_STATUS.mode_done not set after the mode change", what));
       apb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_MODE_DONE);
+
+      // Only an abort loads LOST_ROWS
+      apb_check(ADDR_LOST_ROWS, bus.lost_rows, '1, {what, ": LOST_ROWS after a completed mode change"});
     endtask
 
     // ==========================================================================
@@ -818,6 +821,92 @@ package dvse_tb_test_pkg;
       power_up(1'b0);
       play_case("flush_end", options);
       check_register_map();
+      check_register_values();
+      force_high_start();
+
+      // Every pin of every lane fails a count of its own
+      options.log_read_limit = 8;
+      play_case("pin_counts", options);
+      check_unused_indices(0);
+    endtask
+
+    // Pins stay undriven until the first valid row, also with every pin of
+    // lane 0 forced high. Compare is off, because the pins no longer follow
+    // the drive bits.
+    task automatic force_high_start();
+      dvse_stream  stream = new_stream();
+      int unsigned base   = bus.expected_pins.size();
+
+      lane_write(0, LANE_FORMAT0, 32'hFFFF_FFFF);
+      lane_write(0, LANE_FORMAT1, 32'hFFFF_FFFF);
+      lane_write(0, LANE_COMPARE_CTRL, 32'h0);
+      stream.literal(3);
+      stream.flush(PIPELINE_HOLD + 2);
+      start_stream(stream);
+      for (int unsigned i = base; i < bus.expected_pins.size(); i++)
+        bus.expected_pins[i][31:0] = '1;
+      wait_rows(bus.expected_rows, 2000.0, "lane 0 forced high");
+      wait_stream_taken(1000.0, "lane 0 forced high");
+      core_cycles(40);
+      datapath_reset("after lane 0 forced high");
+    endtask
+
+    // Indices one address bit away from a register read 0 while every
+    // register and counter of the lane holds a value of its own
+    task automatic check_unused_indices(input int lane);
+      for (int index = 0; index < 6; index++)
+        lane_write(lane, 8'(index), 32'(index == 4 ? 7 : index == 5 ? 1 : 32'h1111_1111 * (index + 1)));
+      for (int index = 0; index < 256; index++) begin
+        bit near = 1'b0;
+        if (index < 10 || (index >= 32 && index < 64))
+          continue;
+        for (int b = 0; b < 8; b++) begin
+          int other = index ^ (1 << b);
+          if (other < 10 || (other >= 32 && other < 64))
+            near = 1'b1;
+        end
+        if (near)
+          apb_check(lane_address(lane, 8'(index)), 32'h0, '1, $sformatf("lane %0d unused index 0x%02h", lane, index));
+      end
+    endtask
+
+    // Distinct values in every read-write register of every lane, all written
+    // before any is read back, so that a read of the wrong lane or register
+    // shows. The datapath reset then returns each to its reset value.
+    task automatic check_register_values();
+      logic [31:0] written[LANES][6];
+      logic [31:0] expected[LANES][6];
+      logic [31:0] reset_value[6] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h1, 32'h1};
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = 0; index < 6; index++)
+          written[lane][index] = random.word();
+        written[lane][4] = (written[lane][4] & ~32'h1F) | 32'(3 * lane + 2);
+        written[lane][5] = (written[lane][5] & ~32'h1) | 32'(lane % 2);
+        for (int index = 0; index < 6; index++) begin
+          expected[lane][index] = (index == 4) ? 32'(3 * lane + 2) : (index == 5) ? 32'(lane % 2) :
+                                  written[lane][index];
+          lane_write(lane, 8'(index), written[lane][index]);
+        end
+      end
+      apb_write(ADDR_IRQ_ENABLE, 32'h2A);
+      write_control(32'h1);
+
+      for (int lane = 0; lane < LANES; lane++)
+        for (int index = 0; index < 6; index++)
+          apb_check(lane_address(lane, 8'(index)), expected[lane][index], '1,
+                    $sformatf("lane %0d register %0d after distinct writes", lane, index));
+      apb_check(ADDR_IRQ_ENABLE, 32'h2A, '1, "IRQ_ENABLE after a write");
+      apb_check(ADDR_CONTROL, 32'h1, '1, "CONTROL with halt set");
+      apb_check(ADDR_LOST_ROWS, 32'h0, '1, "LOST_ROWS without an abort");
+      write_control(32'h0);
+      apb_write(ADDR_IRQ_ENABLE, 32'h0);
+
+      datapath_reset("register values");
+      for (int lane = 0; lane < LANES; lane++)
+        for (int index = 0; index < 6; index++)
+          apb_check(lane_address(lane, 8'(index)), reset_value[index], '1,
+                    $sformatf("lane %0d register %0d after the datapath reset", lane, index));
     endtask
 
     // Address decode, access types, IRQ_STATUS clearing and COUNTER_CLEAR,
@@ -882,6 +971,59 @@ package dvse_tb_test_pkg;
       options.log_read_limit = 0;
       datapath_reset("after fail_burst");
       play_case("log_overflow", options);
+      datapath_reset("after log_overflow");
+      saturation();
+    endtask
+
+    // A literal row that fails on every pin of every lane, repeated until the
+    // counters, RECORD_DROPS and LOG_OVERFLOW saturate and the stamp passes
+    // its low 16 bits. The rows pause with the stamp at 0xFFFF, where the
+    // carry into bit 16 must wait for the next compared row.
+    task automatic saturation();
+      dvse_stream stream = new_stream();
+
+      stream.literal_failing();
+      stream.repeat_rows(65535 + PIPELINE_HOLD - 1);
+      start_stream(stream);
+      wait_rows(bus.expected_rows, 1.2 * bus.core_period * real'(stream.rows.size()) + 2000.0, "saturation");
+      core_cycles(40);
+      for (int lane = 0; lane < LANES; lane++)
+        apb_check(lane_address(lane, LANE_STAMP_LO), 32'hFFFF, '1,
+                  $sformatf("saturation: lane %0d STAMP_LO in the pause", lane));
+
+      stream = new_stream();
+      stream.repeat_rows(12000);
+      stream.flush(PIPELINE_HOLD + 2);
+      start_stream(stream);
+      wait_rows(bus.expected_rows, 1.2 * bus.core_period * real'(stream.rows.size()) + 2000.0, "saturation");
+      wait_stream_taken(1000.0, "saturation");
+      core_cycles(80);
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        apb_check(lane_address(lane, LANE_STAMP_LO), bus.expected_rows, '1,
+                  $sformatf("saturation: lane %0d STAMP_LO", lane));
+        apb_check(lane_address(lane, LANE_STAMP_HI), 32'h0, '1, $sformatf("saturation: lane %0d STAMP_HI", lane));
+        apb_check(lane_address(lane, LANE_RECORD_DROPS), 32'hFFFF, '1,
+                  $sformatf("saturation: lane %0d RECORD_DROPS", lane));
+        for (int pin = 0; pin < PINS; pin++)
+          apb_check(lane_address(lane, LANE_FAIL_COUNT0 + 8'(pin)), 32'hFFFF, '1,
+                    $sformatf("saturation: lane %0d FAIL_COUNT%0d", lane, pin));
+      end
+      apb_check(ADDR_LOG_COUNT, 32'd256, '1, "saturation: LOG_COUNT");
+      apb_check(ADDR_LOG_OVERFLOW, 32'hFFFF, '1, "saturation: LOG_OVERFLOW");
+      apb_check(ADDR_STATUS, 32'h20, 32'h20, "saturation: STATUS.log_full");
+      apb_check(ADDR_ROW_COUNT, bus.rows_emitted_total, '1, "saturation: ROW_COUNT");
+
+      // Clears
+      apb_write(ADDR_LOG_CLEAR, 32'h0);
+      apb_check(ADDR_LOG_OVERFLOW, 32'h0, '1, "saturation: LOG_OVERFLOW after LOG_CLEAR");
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_write(lane, LANE_COUNTER_CLEAR, 32'h0);
+        apb_check(lane_address(lane, LANE_FAIL_COUNT0 + 8'((7 * lane) % PINS)), 32'h0, '1,
+                  $sformatf("saturation: lane %0d FAIL_COUNT after COUNTER_CLEAR", lane));
+        apb_check(lane_address(lane, LANE_RECORD_DROPS), 32'h0, '1,
+                  $sformatf("saturation: lane %0d RECORD_DROPS after COUNTER_CLEAR", lane));
+      end
     endtask
 
     // Literal rows alone stall the lane clock three cycles in four; a fixed
@@ -889,11 +1031,43 @@ package dvse_tb_test_pkg;
     task automatic test_compare_under_stalls();
       case_options_t options = plain;
       power_up(1'b0);
+      delay_sweep();
+      datapath_reset("after the delay sweep");
       options.delay_override = 8;
       play_case("literal_only", options);
       datapath_reset("lockstep part");
       set_mode(1, "freerun part");
       play_case("literal_only", options);
+    endtask
+
+    // Every EXPECT_DELAY value in every lane, lane L at (pass + 3L) mod depth
+    // + 1, on literal rows that stall the lane clock three cycles in four.
+    // Masked pins mismatch, and lane 0 and one other fail on rows of each pass.
+    task automatic delay_sweep();
+      int depth = bus.expect_depth;
+
+      for (int pass = 0; pass < depth; pass++) begin
+        dvse_stream stream = new_stream();
+        int         other  = 1 + pass % (LANES - 1);
+        string      what   = $sformatf("delay sweep pass %0d", pass);
+
+        for (int lane = 0; lane < LANES; lane++) begin
+          int delay = (pass + 3 * lane) % depth + 1;
+          lane_write(lane, LANE_EXPECT_DELAY, 32'(delay));
+          bus.board_delay[lane] = delay;
+        end
+        stream.literal(5, 1'b1);
+        stream.flip_many(0, random.range(0, 3));
+        stream.flip_many(0, 4);
+        stream.flip_any(other, random.range(0, 4));
+        stream.flush(PIPELINE_HOLD + 2);
+        start_stream(stream);
+        wait_rows(bus.expected_rows, 2000.0, what);
+        wait_stream_taken(1000.0, what);
+        core_cycles(depth + 20);
+      end
+      check_log_exact("delay sweep");
+      check_stamps(bus.expected_rows, "delay sweep");
     endtask
 
     task automatic test_mode_switch();
@@ -1023,7 +1197,8 @@ package dvse_tb_test_pkg;
       bus.control_shadow = 32'h1;
       apb_check(ADDR_CONTROL, 32'h1, '1, "CONTROL after the abort, halt kept from before the refused write");
       apb_check(ADDR_IRQ_STATUS, 32'h20, 32'h30, "IRQ_STATUS.mode_abort without mode_done");
-      apb_check(ADDR_LOST_ROWS, held_rows, 32'h3FF, "LOST_ROWS after the abort");
+      apb_check(ADDR_LOST_ROWS, held_rows, '1, "LOST_ROWS after the abort");
+      bus.lost_rows = held_rows;
       apb_check(ADDR_STATUS, 32'h44, 32'h4E, "STATUS after the abort");
       restart_expectations();
       write_control(32'h0);
@@ -1034,6 +1209,23 @@ package dvse_tb_test_pkg;
       // pin_clk starts and the change completes
       bus.pin_running = 1'b1;
       set_mode(1, "freerun once pin_clk runs");
+
+      // A lane access that waits about 150 core_clk cycles for a stopped
+      // pin_clk is still answered, because the time-out is 256 cycles
+      stop_pin_clock(1'b0);
+      fork
+        apb_access(1'b1, lane_address(6, LANE_DEN_OVR_EN), 32'hC33C_0FF0, data, error);
+        begin
+          while (!bus.apb_psel)
+            @(negedge bus.core_clk);
+          core_cycles(150);
+          bus.pin_running = 1'b1;
+        end
+      join
+      if (error)
+        bus.fail("lane access answered after about 150 core_clk cycles ended with PSLVERR");
+      apb_check(lane_address(6, LANE_DEN_OVR_EN), 32'hC33C_0FF0, '1, "write answered once pin_clk returned");
+      lane_write(6, LANE_DEN_OVR_EN, 32'h0);
 
       // pin_clk stops high with rows in flight, and lane accesses time out
       start_stream(make_traffic(60, 0));
@@ -1105,6 +1297,7 @@ package dvse_tb_test_pkg;
       if (data == 0 || data + bus.row_index > bus.rows_emitted_total)
         bus.fail($sformatf("LOST_ROWS %0d with %0d rows at the pins of %0d emitted", data, bus.row_index,
                            bus.rows_emitted_total));
+      bus.lost_rows = data;
       restart_expectations();
       wait_ready_status("after the abort on a stopped sel_clk");
       apb_write(ADDR_IRQ_STATUS, IRQ_ALL);
