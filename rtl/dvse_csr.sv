@@ -78,52 +78,62 @@ module dvse_csr
     MODE_ABORT
   } mode_state_t;
 
-  access_state_t       access_state;
-  mode_state_t         mode_state;
+  access_state_t           access_state;
+  mode_state_t             mode_state;
 
-  logic                request_sync;
-  logic                request_seen;
-  logic                request_new;
-  logic                run_core;
-  logic                halted_core;
-  logic [LANES:0]      done_core;
+  logic                    request_sync;
+  logic                    request_seen;
+  logic                    request_new;
+  logic                    run_core;
+  logic                    halted_core;
+  logic [LANES:0]          done_core;
 
-  logic [15:0]         request_byte_address;
-  register_select_t    request_register;
-  logic                access_write;
-  logic [13:0]         access_address;
-  register_select_t    access_register;
-  logic                lane_hit;
-  logic [2:0]          lane;
-  logic                top_hit;
-  logic                log_field_hit;
-  logic [31:0]         read_value;
-  logic [31:0]         log_field;
-  logic [7:0]          lane_timer;
-  logic                lane_timeout;
+  logic [15:0]             request_byte_address;
+  register_select_t        request_register;
+  logic                    request_lane_hit;
+  logic [2:0]              request_lane;
+  logic [LANES-1:0]        request_lane_select;
+  logic                    access_write;
+  logic [7:0]              access_address;
+  register_select_t        access_register;
+  logic                    lane_hit;
+  logic [LANES-1:0]        lane_select;
+  logic                    lane_pending;
+  logic [LANES-1:0]        lane_ack_sample;
+  logic [LANES-1:0][31:0]  lane_rdata_sample;
+  logic [31:0]             lane_rdata_merged;
+  logic                    lane_ack;
+  logic [31:0]             lane_rdata;
+  logic [1:0]              lane_expiry;
+  logic                    top_hit;
+  logic                    log_field_hit;
+  logic [31:0]             read_value;
+  logic [31:0]             log_field;
+  logic [7:0]              lane_timer;
+  logic                    lane_timeout;
 
-  logic                decoding;
-  logic                control_write;
-  logic                control_accept;
-  logic                force_write;
-  logic                irq_status_write;
-  logic                irq_enable_write;
+  logic                    decoding;
+  logic                    control_write;
+  logic                    control_accept;
+  logic                    force_write;
+  logic                    irq_status_write;
+  logic                    irq_enable_write;
 
-  logic                control_halt;
-  logic                control_mode;
-  logic                control_force;
-  logic                mode_busy;
-  logic [7:0]          mode_timer;
-  logic                mode_timeout;
-  logic [4:0]          match_count;
-  logic                clocks_match;
-  logic                mode_done;
-  logic                mode_abort;
-  logic [9:0]          lost_rows;
-  logic [IRQ_BITS-1:0] irq_status;
-  logic [IRQ_BITS-1:0] irq_enable;
-  logic [IRQ_BITS-1:0] irq_events;
-  logic [31:0]         row_count;
+  logic                    control_halt;
+  logic                    control_mode;
+  logic                    control_force;
+  logic                    mode_busy;
+  logic [7:0]              mode_timer;
+  logic                    mode_timeout;
+  logic [4:0]              match_count;
+  logic                    clocks_match;
+  logic                    mode_done;
+  logic                    mode_abort;
+  logic [9:0]              lost_rows;
+  logic [IRQ_BITS-1:0]     irq_status;
+  logic [IRQ_BITS-1:0]     irq_enable;
+  logic [IRQ_BITS-1:0]     irq_events;
+  logic [31:0]             row_count;
 
   // ----------------------------------------------------------------------------
   // Synchronizers
@@ -180,6 +190,15 @@ module dvse_csr
     endcase
   end
 
+  assign request_lane_hit = (request_byte_address >= LANE_WINDOW_BASE) & (request_byte_address < LANE_WINDOW_END);
+  assign request_lane     = request_byte_address[12:10] - LANE_WINDOW_BASE[12:10];
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      request_lane_select[i] = request_lane_hit & (request_lane == i[2:0]);
+    end
+  end
+
   // Read values
   assign top_hit       = (access_register != SELECT_NONE);
   assign log_field_hit = (access_register == SELECT_LOG_FIELD);
@@ -228,17 +247,57 @@ module dvse_csr
   always_ff @(posedge core_clk) begin
     if (request_new) begin
       access_write    <= request_write;
-      access_address  <= request_address;
+      access_address  <= request_address[7:0];
       access_register <= request_register;
-      lane_hit        <= (request_byte_address >= LANE_WINDOW_BASE) & (request_byte_address < LANE_WINDOW_END);
-      lane            <= request_byte_address[12:10] - LANE_WINDOW_BASE[12:10];
+      lane_hit        <= request_lane_hit;
+      lane_select     <= request_lane_select;
+      lane_pending    <= |(cfg_req & request_lane_select);
       cfg_wdata       <= request_wdata;
     end
   end
 
   assign cfg_write    = access_write;
-  assign cfg_addr     = access_address[7:0];
+  assign cfg_addr     = access_address;
   assign lane_timeout = (lane_timer == 8'hFF);
+
+  // ----------------------------------------------------------------------------
+  // Lane answer
+  // ----------------------------------------------------------------------------
+  // The lanes span the die while this logic sits at its east end, so the
+  // answer is registered next to each lane and again once merged, and the
+  // pending check is captured with the request. This adds two core_clk
+  // cycles to every lane access.
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_rdata_sample[i] <= cfg_rdata[i] & {32{lane_select[i]}};
+    end
+  end
+
+  always_comb begin
+    lane_rdata_merged = 32'd0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_rdata_merged = lane_rdata_merged | lane_rdata_sample[i];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    lane_rdata <= lane_rdata_merged;
+  end
+
+  // The select is applied again after the sample because a late cfg_ack can
+  // arrive as the select moves to another lane. The time-out is delayed as
+  // much as the answer, so an answer in the last allowed cycle still wins.
+  always_ff @(posedge core_clk) begin
+    if (crossing_reset) begin
+      lane_ack_sample <= '0;
+      lane_ack        <= 1'b0;
+      lane_expiry     <= 2'b00;
+    end else begin
+      lane_ack_sample <= cfg_ack & lane_select;
+      lane_ack        <= |(lane_ack_sample & lane_select);
+      lane_expiry     <= {lane_expiry[0], (access_state == ACCESS_LANE) & (!datapath_ready | lane_timeout)};
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (crossing_reset) begin
@@ -271,7 +330,7 @@ module dvse_csr
           response_error <= 1'b0;
           lane_timer     <= 8'd0;
 
-          if (lane_hit & datapath_ready & !cfg_req[lane]) begin
+          if (lane_hit & datapath_ready & !lane_pending) begin
             access_state <= ACCESS_LANE;
           end else if (log_field_hit & !access_write & (log_count != 9'd0)) begin
             log_read_request <= 1'b1;
@@ -301,11 +360,11 @@ module dvse_csr
         end
 
         default: begin
-          if (cfg_ack[lane]) begin
-            response_rdata     <= access_write ? 32'd0 : cfg_rdata[lane];
+          if (lane_ack) begin
+            response_rdata     <= access_write ? 32'd0 : lane_rdata;
             acknowledge_toggle <= request_seen;
             access_state       <= ACCESS_IDLE;
-          end else if (!datapath_ready | lane_timeout) begin
+          end else if (lane_expiry[1]) begin
             response_error     <= 1'b1;
             acknowledge_toggle <= request_seen;
             access_state       <= ACCESS_IDLE;
@@ -325,7 +384,7 @@ module dvse_csr
     for (int i = 0; i < LANES; i++) begin
       if (datapath_reset | cfg_ack[i]) begin
         cfg_req[i] <= 1'b0;
-      end else if (decoding & lane_hit & datapath_ready & (lane == i[2:0])) begin
+      end else if (decoding & lane_hit & datapath_ready & !lane_pending & lane_select[i]) begin
         cfg_req[i] <= 1'b1;
       end
     end
