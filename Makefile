@@ -44,12 +44,12 @@ endef
 
 level_configs = flow/config/kit.tcl flow/config/$(1).tcl
 level_scripts = $(wildcard flow/$(1).*.tcl)
-level_sdcs    = $(or $(wildcard constraints/$(1).*.sdc),$(wildcard $(BUILD)/$(1)/fallback.*.sdc))
+level_sdcs    = $(wildcard constraints/$(1).*.sdc)
 
 # ==============================================================================
 # Kit Liberty
 # ==============================================================================
-# Slow and fast views of every flavour, unpacked at run time.
+# Slow, typical and fast views of every flavour, unpacked at run time.
 KIT_LIBS := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT, \
               $(foreach group,AO OA SIMPLE,asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_211120.lib) \
               asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \

@@ -22,7 +22,6 @@ if {$corner eq [lindex $view_corners 0]} {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
   file mkdir $out_dir/views
   write_db $trial
-  write_abstract_lef -bloat_occupied_layers $out_dir/views/$design.lef
 } else {
   read_timing_views $corner
   read_db $trial
@@ -40,3 +39,10 @@ estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 report_clock_latency -include_internal_latency
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/views/${design}_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+if {$corner eq [lindex $view_corners 0]} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/views/$design.lef
+}

@@ -48,15 +48,16 @@ $(BUILD)/dvse_top/final.odb $(BUILD)/dvse_top/final.gds $(BUILD)/dvse_top/final.
 # Clock tree and routing
 # ==============================================================================
 # Setup is repaired in the main mode with the stage, then design rules and
-# hold in every mode, one session each.
-HOLD_MODES := lockstep shift freerun
+# hold in every mode and corner, one session each.
+HOLD_MODES   := lockstep shift freerun
+HOLD_CORNERS := fast slow
 
 define mode_hold
-	from=$(1); for mode in $(HOLD_MODES); do \
-	  DESIGN=$* OUT_DIR=$(@D) MODE=$$mode FROM=$$from TO=$(2)_$$mode \
-	    $(OPENROAD) $(@D)/logs/$(2)_$$mode.log flow/mode_hold.tcl; \
-	  from=$(2)_$$mode; \
-	done; cp $(@D)/$$from.odb $@
+	from=$(1); for mode in $(HOLD_MODES); do for corner in $(HOLD_CORNERS); do \
+	  DESIGN=$* OUT_DIR=$(@D) MODE=$$mode CORNER=$$corner FROM=$$from TO=$(2)_$${mode}_$$corner \
+	    $(OPENROAD) $(@D)/logs/$(2)_$${mode}_$$corner.log flow/mode_hold.tcl; \
+	  from=$(2)_$${mode}_$$corner; \
+	done; done; cp $(@D)/$$from.odb $@
 endef
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/.cts.hash

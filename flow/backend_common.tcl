@@ -84,6 +84,32 @@ proc clock_path_insts {} {
   return [dict values $found]
 }
 
+# A macro clock pin gets a buffer of its own beside it, fed from the net
+# that feeds the nearest leaf buffer of the register tree, so that it sits at
+# the leaves' level without a long leaf wire.
+proc hang_on_tree {iterm root_name} {
+  set block [ord::get_db_block]
+  set leaf  [nearest_leaf_net $root_name [$iterm getBBox]]
+  set driver NULL
+  foreach candidate [$leaf getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver $candidate
+    }
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set name   [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] ${name}_clock]
+  set box    [$iterm getBBox]
+  $buffer setLocation [expr {[$box xMin] - 4 * [$block getDbUnitsPerMicron]}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  return $parent
+}
+
 # Among the tree's nets that drive registers directly, the one whose driver
 # lies nearest to the box, found under one root net.
 proc nearest_leaf_net {root_name box} {
@@ -147,7 +173,7 @@ proc clock_arrivals {} {
       while {[$paths has_next]} {
         set path [$paths next]
         if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene clock]} {
-          dict lappend times [list $scene $clock] [sta::time_sta_ui [$path arrival]]
+          dict lappend times [list [corner_of $scene] $clock] [sta::time_sta_ui [$path arrival]]
         }
       }
       $paths finish
@@ -158,7 +184,44 @@ proc clock_arrivals {} {
       dict lappend found $key [expr {($low + $high) / 2.0}]
     }
   }
+
+  # A hardened block counts as its clock pin plus the mean register arrival
+  # measured in the block's own run, under CLOCK:MASTER.
+  dict for {master insertion} $::block_insertion {
+    foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+      foreach {port clock} [dict get $insertion ports] {
+        set pin [get_pins [get_full_name $inst]/$port]
+        set vertex [lindex [$pin vertices] 0]
+        set times {}
+        foreach side {min max} {
+          set paths [$vertex path_iterator rise $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene tag_clock]
+                && $tag_clock eq $clock} {
+              dict lappend times $scene [sta::time_sta_ui [$path arrival]]
+            }
+          }
+          $paths finish
+        }
+        dict for {scene values} $times {
+          set low  [tcl::mathfunc::min {*}$values]
+          set high [tcl::mathfunc::max {*}$values]
+          dict lappend found [list [corner_of $scene] $clock:$master] \
+            [expr {($low + $high) / 2.0 + [dict get $insertion [corner_of $scene]]}]
+        }
+      }
+    }
+  }
   return $found
+}
+
+# A session with one corner names its scene "default".
+proc corner_of {scene} {
+  if {$scene eq "default" && [info exists ::session_corner]} {
+    return $::session_corner
+  }
+  return $scene
 }
 
 proc report_clock_tree_summary {{groups {}}} {
@@ -219,18 +282,11 @@ proc clock_gaps {early late} {
   return [dict map {corner time} $late_means {expr {$time - [dict get $early_means $corner]}}]
 }
 
-# Delay buffers between a clock's source and its tree, one at a time, while
+# Delay buffers on a clock net ahead of a group's tree, one at a time, while
 # the next one is expected to shrink the larger of the corners' gaps. Loads
-# in keep (mux pins) stay on the source net.
-proc balance_root {early late keep} {
-  set block  [ord::get_db_block]
-  set source [get_full_name [get_property [get_clocks $early] sources]]
-  set bterm  [$block findBTerm $source]
-  if {$bterm ne "NULL"} {
-    set net [$bterm getNet]
-  } else {
-    set net [[$block findITerm $source] getNet]
-  }
+# in keep (mux pins, trunk roots) stay on the net.
+proc balance_root {early late net_name keep} {
+  set net [[ord::get_db_block] findNet $net_name]
   set loads {}
   foreach iterm [$net getITerms] {
     set name [$iterm getName]
@@ -238,11 +294,17 @@ proc balance_root {early late keep} {
       lappend loads $name
     }
   }
+  set label [regsub -all {[^A-Za-z0-9_]} $early _]
   set gaps  [clock_gaps $early $late]
   set steps {}
   for {set count 0} {$count < $::clock_delay_limit} {incr count} {
     set worst [tcl::mathfunc::max {*}[lmap gap [dict values $gaps] {expr {abs($gap)}}]]
-    if {[dict size $steps]} {
+    if {[tcl::mathfunc::max {*}[dict values $gaps]] <= 0} {
+      break
+    }
+    # The first buffer on a heavily loaded net can gain nothing, since it
+    # unloads the driver, so only real steps predict the next one.
+    if {[dict size $steps] && [tcl::mathfunc::min {*}[dict values $steps]] > 1.0} {
       set next [tcl::mathfunc::max {*}[lmap corner [dict keys $gaps] \
         {expr {abs([dict get $gaps $corner] - [dict get $steps $corner])}}]]
       if {$next >= $worst} {
@@ -252,7 +314,7 @@ proc balance_root {early late keep} {
       break
     }
     set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $loads \
-      -buffer_name ${early}_balance -net_name ${early}_balance]
+      -buffer_name ${label}_balance -net_name ${label}_balance]
     set loads [list [get_full_name $buffer]/A]
     estimate_parasitics -placement
     set before $gaps

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/backend_common.tcl
 # One corner is loaded, as at sign-off, so no clock mixes corners.
 set mode   $::env(MODE)
 set corner $::env(CORNER)
+set session_corner $corner
 set stage  $::env(STAGE)
 load_checkpoint $stage.odb $corner
 set ::clock_tree_built 1
@@ -15,7 +16,7 @@ read_mode_sdc $mode
 set_backend_parasitics
 set_propagated_clock [all_clocks]
 if {$stage eq "final"} {
-  extract_parasitics -ext_model_file $rcx_rules
+  read_spef $out_dir/final.spef
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

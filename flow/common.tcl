@@ -61,14 +61,8 @@ proc read_timing_views {corners} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The mode's SDC from constraints/ is used once it exists, and a run-time
-# stand-in from the build area until then.
 proc mode_sdc {mode} {
-  set committed $::env(SDC_DIR)/$::design.$mode.sdc
-  if {[file exists $committed]} {
-    return $committed
-  }
-  return $::out_dir/fallback.$mode.sdc
+  return $::env(SDC_DIR)/$::design.$mode.sdc
 }
 
 proc read_mode_sdc {mode} {
@@ -76,6 +70,13 @@ proc read_mode_sdc {mode} {
   puts "Constraints for $mode: $sdc"
   read_sdc $sdc
   source $::rc_script
+}
+
+# The placement stages leave the test ports free, so that the resizer buffers
+# the scan enable, test mode and chain head nets like any other net. The mode
+# SDCs hold them at 0, and the repair skips nets held at a constant.
+proc free_test_controls {} {
+  unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 }
 
 # ----------------------------------------------------------------------------
@@ -98,6 +99,10 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -118,25 +123,25 @@ proc bus_bits {name} {
   return [lmap entry [lsort -integer -index 1 $bits] {lindex $entry 0}]
 }
 
+# Positions are in microns. Each pin goes to the nearest track of the
+# vertical pin layer, on the die edge.
 proc place_edge_pin {name x y} {
-  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
-  set layer  [[ord::get_db_tech] findLayer $::pin_layer_vertical]
-  set track  [[ord::get_db_block] findTrackGrid $layer]
-  set grid   [$track getGridX]
-  set first  [lindex $grid 0]
-  set step   [expr {[lindex $grid 1] - $first}]
-  set x      [expr {($first + round(($x * $dbu - $first) / double($step)) * $step) / double($dbu)}]
-  set width  [expr {[$layer getWidth] / double($dbu)}]
-  place_pin -pin_name $name -layer $::pin_layer_vertical -location [list $x [expr {$y / double($dbu)}]] \
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer $::pin_layer_vertical]
+  set grid  [[[ord::get_db_block] findTrackGrid $layer] getGridX]
+  set first [lindex $grid 0]
+  set step  [expr {[lindex $grid 1] - $first}]
+  set x     [microns [expr {$first + round(($x * $dbu - $first) / double($step)) * $step}]]
+  set width [microns [$layer getWidth]]
+  place_pin -pin_name $name -layer $::pin_layer_vertical -location [list $x $y] \
     -pin_size [list $width [expr {4 * $width}]] -force_to_die_boundary
 }
 
-# Pins are spread evenly between two x positions (database units), in order.
 proc spread_pins {names y x_from x_to} {
-  set span [expr {($x_to - $x_from) / double([llength $names] + 1) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set index 1
+  set step [expr {($x_to - $x_from) / ([llength $names] + 1)}]
+  set x    $x_from
   foreach name $names {
-    place_edge_pin $name [expr {$x_from / double([[ord::get_db_block] getDbUnitsPerMicron]) + $index * $span}] $y
-    incr index
+    set x [expr {$x + $step}]
+    place_edge_pin $name $x $y
   }
 }

@@ -11,7 +11,8 @@ set_backend_parasitics
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-set block [ord::get_db_block]
+set block      [ord::get_db_block]
+set trunk_nets {}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -61,12 +62,37 @@ foreach name $clock_mux_pins {
   $iterm disconnect
 }
 
+# Hardened blocks get a trunk of their own from each root, so that their
+# clock pins are not padded to the top's registers. The builder would
+# otherwise delay every top register by the blocks' own insertion delay and
+# then the blocks by the top's tree.
+set trunk_roots {}
+estimate_parasitics -placement
+foreach {trunk pattern} $clock_block_trunks {
+  set loads [lmap pin [get_pins $pattern] {get_full_name $pin}]
+  set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads \
+    -buffer_name ${trunk}_root -net_name $trunk]
+  set buffer_name [get_full_name $buffer]
+  set trunk_inst  [$block findInst $buffer_name]
+  dict set trunk_nets $trunk [[$trunk_inst findITerm Y] getNet]
+  lappend trunk_roots $trunk $buffer_name/Y
+
+  # The trunk comes off its root while the trees are built, since the
+  # builder would otherwise walk through it and pad the root's registers to
+  # the blocks' insertion delay.
+  set iterm [$trunk_inst findITerm A]
+  lappend mux_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
+  puts "Trunk $trunk at $buffer_name for [llength $loads] pins"
+}
+
 # A clock whose port feeds a single test clock mux would stop the builder at
 # that one-sink net, so for the build the clocks are defined at the roots
 # named in the settings (empty for a level without test muxes).
-if {[llength $clock_tree_roots]} {
+set build_roots [concat $clock_tree_roots $trunk_roots]
+if {[llength $build_roots]} {
   delete_clock -all
-  foreach {name pin} $clock_tree_roots {
+  foreach {name pin} $build_roots {
     create_clock -name $name -period 1000 [get_pins $pin]
   }
 }
@@ -85,9 +111,11 @@ foreach entry $mux_pins {
 # ----------------------------------------------------------------------------
 foreach entry $sram_clocks {
   lassign $entry iterm root_name
-  set leaf [nearest_leaf_net $root_name [$iterm getBBox]]
-  $iterm connect $leaf
-  puts "[[$iterm getInst] getName]/clk on [$leaf getName]"
+  set parent [hang_on_tree $iterm $root_name]
+  puts "[[$iterm getInst] getName]/clk below [$parent getName]"
+}
+if {[llength $sram_clocks]} {
+  global_connect
 }
 
 set_placement_padding -global -left 0 -right 0
@@ -99,7 +127,7 @@ detailed_placement
 # Port delays count from the mean register arrival, which exists only now,
 # so the mode's constraints are read again.
 set ::clock_tree_built 1
-if {[llength $clock_tree_roots]} {
+if {[llength $build_roots]} {
   delete_clock -all
 }
 read_mode_sdc $timing_mode
@@ -108,10 +136,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_summary $clock_balance_groups
 
-# Each early root gets a chain of delay buffers ahead of its tree until its
-# registers' mean arrival meets the later clock's.
-foreach {early late} $clock_balance {
-  balance_root $early $late $clock_mux_pins
+# Each early group gets a chain of delay buffers on the named net until its
+# registers' mean arrival meets the later group's. A trunk is named by its
+# name in the settings.
+set keep [concat $clock_mux_pins [lmap {trunk pin} $trunk_roots {string map {/Y /A} $pin}]]
+foreach {early late net} $clock_balance {
+  if {[dict exists $trunk_nets $net]} {
+    set net [[dict get $trunk_nets $net] getName]
+  }
+  balance_root $early $late $net $keep
 }
 detailed_placement
 estimate_parasitics -placement

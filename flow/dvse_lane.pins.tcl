@@ -17,8 +17,10 @@ for {set p 0} {$p < [llength $drive]} {incr p} {
   }
   lappend north [lindex $drive $p] [lindex $drive_en $p] [lindex $capture $p]
 }
-set die [[ord::get_db_block] getDieArea]
-spread_pins $north [$die yMax] [$die xMin] [$die xMax]
+set die   [[ord::get_db_block] getDieArea]
+set west  [microns [$die xMin]]
+set east  [microns [$die xMax]]
+spread_pins $north [microns [$die yMax]] $west $east
 
 # ----------------------------------------------------------------------------
 # South edge
@@ -43,4 +45,4 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     error "Port [$bterm getName] has no place on the lane's edges"
   }
 }
-spread_pins $south [$die yMin] [$die xMin] [$die xMax]
+spread_pins $south [microns [$die yMin]] $west $east

@@ -51,7 +51,8 @@ puts [format "Lanes: %.3f x %.3f um, pitch %.3f um, channel %.3f um, west edge %
 # Bank pairs
 # ----------------------------------------------------------------------------
 # Below each lane, the even bank is mirrored so that both banks face their
-# pins toward the channel between them, which holds the pair's logic.
+# pins toward the channel between them, which holds the pair's logic. SRAM
+# origins stay on whole sites and rows, and on the M4 track pitch of their pins.
 set sram_step_x 0.432
 set sram_step_y 2.160
 set banks       [dict create]

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     }
     foreach bterm [$net getBTerms] {
       set box [$iterm getBBox]
-      place_edge_pin [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [$die yMax]
+      place_edge_pin [$bterm getName] [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [$die yMax]]
       lappend north [$bterm getName]
     }
   }
@@ -55,4 +55,4 @@ foreach bterm [$block getBTerms] {
     error "Port [$bterm getName] has no place on the top's edges"
   }
 }
-spread_pins $south [$die yMin] [$die xMin] [$die xMax]
+spread_pins $south [microns [$die yMin]] [microns [$die xMin]] [microns [$die xMax]]

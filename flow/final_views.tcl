@@ -8,9 +8,11 @@ source $::env(FLOW_DIR)/backend_common.tcl
 # One corner is loaded, so that no view takes another corner's
 # clock-to-output.
 set corner $::env(CORNER)
+set session_corner $corner
+set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 dict set corner_code typical TT
 read_timing_views $corner
-read_db $out_dir/final.odb
+read_db $out_dir/$stage.odb
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -29,12 +31,17 @@ if {[file exists $views_sdc]} {
   set_drive 0 [all_inputs]
 }
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rcx_rules
+set_backend_parasitics
+if {$stage eq "final"} {
+  read_spef $out_dir/final.spef
+} else {
+  estimate_parasitics -global_routing
+}
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-set view_dir $out_dir/final_views
+set view_dir $out_dir/${stage}_views
 file mkdir $view_dir
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 if {$corner eq [lindex $corners 0]} {

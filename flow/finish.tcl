@@ -10,8 +10,8 @@ load_checkpoint 6_route.odb $corners
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Plain fillers only, because decaps placed after routing can break the
-# spacing to wires already on M1.
+# Plain fillers of each flavour only, because decaps placed after routing
+# can break the spacing to wires already on M1.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -23,7 +23,7 @@ check_placement -verbose
 # router's patches.
 save_checkpoint final.odb
 write_def $out_dir/final.def
-write_verilog -remove_cells [find_physical_only_masters] $out_dir/final.v
+write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $out_dir/final.v
 
 set lefs [concat [list $tech_lef] $cell_lefs [list $sram_lef]]
 foreach view_dir [block_views] {

@@ -1,12 +1,16 @@
 # ============================================================================
-# mode_hold.tcl    Design rules and hold repair in one mode
+# mode_hold.tcl    Design rules and hold repair, one mode and corner
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend_common.tcl
 
-set mode $::env(MODE)
-load_checkpoint $::env(FROM).odb $corners
+# One corner is loaded, as at sign-off. With both, lane_clk's latency mixes
+# the corners, and repair chases hold misses that no single corner has.
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+set session_corner $corner
+load_checkpoint $::env(FROM).odb $corner
 set ::clock_tree_built 1
 read_mode_sdc $mode
 set_backend_parasitics

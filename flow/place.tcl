@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_checkpoint 4_1_global_place.odb $corners
 read_mode_sdc $timing_mode
+free_test_controls
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement

@@ -79,10 +79,10 @@ setundef -zero
 set abc_constraints $out_dir/abc.constr
 set file [open $abc_constraints w]
 puts $file "set_driving_cell $buffer_cell"
-puts $file "set_load 3.898"
+puts $file "set_load $abc_load"
 close $file
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
-  -constr $abc_constraints -D 888.9
+  -constr $abc_constraints -D $synth_period
 
 splitnets
 opt_clean -purge

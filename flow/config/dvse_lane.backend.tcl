@@ -19,7 +19,9 @@ set clock_mux_pins      {u_clock_mux.u_leg_0_gate/A u_clock_mux.u_leg_1_gate/A
                          u_clock_mux.u_leg_0_enable/CLK u_clock_mux.u_leg_0_sync/CLK
                          u_clock_mux.u_clock_1_inverter/A}
 set clock_tree_roots    {}
-set clock_balance       {core_clk lane_clk}
+set clock_block_trunks  {}
+set block_insertion     {}
+set clock_balance       {core_clk lane_clk core_clk}
 set clock_balance_groups {{core_clk lane_clk}}
 
 # The gap behind the mux is much the same at both corners, because the lane
@@ -46,5 +48,6 @@ set hold_buffer_percent 40
 # ----------------------------------------------------------------------------
 set route_adjustment    0.15
 set clock_min_layer     M4
-set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route_end_iteration 64

@@ -7,6 +7,7 @@
 # ----------------------------------------------------------------------------
 set synth_blackboxes    {}
 set clock_gate_min_bits 4
+set synth_period        888.9
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -18,19 +19,19 @@ set core_margin         1.08
 set min_routing_layer   M2
 set max_routing_layer   M6
 set pin_layer_vertical  M5
-set north_ports         {pin_drive pin_drive_en pin_in pin_valid}
 set tap_distance        25
 set macro_row_halo      {2.16 2.16}
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# The clock mux keeps its enable and select flops out of scan.
 set scan_chains         5
 set scan_chain_limit    1200
 set scan_first_port     0
+
+# The clock mux enable and select flops stay out of scan.
 set scan_exclude        {*u_clock_mux*}
-set sync_stages       {*_sync.stage*}
+set sync_stages         {*_sync.stage*}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -46,4 +47,3 @@ set supply_pin_layer    M6
 # ----------------------------------------------------------------------------
 set place_density       0.68
 set timing_mode         lockstep
-set report_modes        {lockstep freerun}

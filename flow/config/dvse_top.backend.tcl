@@ -12,11 +12,12 @@ set clock_cluster_size  20
 set clock_cluster_span  30
 
 # Each port feeds a test clock mux, whose output is the root of that clock's
-# tree. The lanes hang on the core_clk and pin_clk trees as macros, which the
-# builder balances by the insertion delay in their views. The top's own lane
-# mux comes off the roots while the trees are built, like the lane's, and its
-# output (sel_clk, the stall controller) is then delayed to the core_clk
-# registers, which meet the lane registers.
+# tree. The lanes' core_clk pins get a trunk of their own from that root, and
+# the top's own lane mux comes off the roots while the trees are built, like
+# the lane's. The top's registers are then delayed to the lane registers,
+# counted as lane pin plus the lane's own mean register arrival (lane
+# reports at the routed stage), and sel_clk, the stall controller, to the
+# top's registers. pin_clk reaches only the lanes and the mux leg.
 set clock_mux_pins      {u_sel_clock_mux.u_leg_0_gate/A u_sel_clock_mux.u_leg_1_gate/A
                          u_sel_clock_mux.u_leg_0_enable/CLK u_sel_clock_mux.u_leg_0_sync/CLK
                          u_sel_clock_mux.u_clock_1_inverter/A}
@@ -24,8 +25,12 @@ set clock_tree_roots    {core_clk u_core_test_clock_mux.u_select/Y
                          pin_clk  u_pin_test_clock_mux.u_select/Y
                          apb_clk  u_apb_test_clock_mux.u_select/Y
                          sel_clk  u_sel_clock_mux.u_output_gate/Y}
-set clock_balance       {sel_clk core_clk}
-set clock_balance_groups {{core_clk sel_clk}}
+set clock_block_trunks  {core_lanes u_lane_*/core_clk}
+set block_insertion     {dvse_lane {ports {core_clk core_clk} slow 352 fast 201}}
+set clock_balance       {core_clk core_clk:dvse_lane core_root
+                         core_clk:dvse_lane core_clk core_lanes
+                         sel_clk core_clk sel_clk}
+set clock_balance_groups {{core_clk core_clk:dvse_lane sel_clk}}
 
 # The delay chain scales differently between corners from the trees it
 # meets, so it stops where the larger of the two corners' gaps is least.
@@ -48,5 +53,6 @@ set hold_buffer_percent 40
 # ----------------------------------------------------------------------------
 set route_adjustment    0.15
 set clock_min_layer     M4
-set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route_end_iteration 64

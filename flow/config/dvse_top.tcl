@@ -7,6 +7,7 @@
 # ----------------------------------------------------------------------------
 set synth_blackboxes    {dvse_lane fakeram_256x128}
 set clock_gate_min_bits 4
+set synth_period        888.9
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -19,7 +20,6 @@ set core_margin         2.16
 set min_routing_layer   M2
 set max_routing_layer   M7
 set pin_layer_vertical  M5
-set north_ports         {pin_drive pin_drive_en pin_in pin_valid}
 set tap_distance        25
 set macro_row_halo      {2.16 2.16}
 
@@ -30,9 +30,8 @@ set lane_halo           1.08
 set bank_gap            8.64
 set bank_channel        12.096
 set sram_halo           2.16
-set bank_sram_pattern {^u_bank_pair_(\d+)\.u_bank_(even|odd)\.}
-set fail_log_pattern  {u_log_sram\.}
-set east_margin         2.16
+set bank_sram_pattern   {^u_bank_pair_(\d+)\.u_bank_(even|odd)\.}
+set fail_log_pattern    {u_log_sram\.}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -40,8 +39,10 @@ set east_margin         2.16
 set scan_chains         8
 set scan_chain_limit    1200
 set scan_first_port     40
-set scan_exclude        {*clock_mux* *u_reset_sync*}
-set sync_stages       {*_sync.stage*}
+
+# The clock mux enable and select flops stay out of scan.
+set scan_exclude        {*clock_mux*}
+set sync_stages         {*_sync.stage*}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -59,4 +60,3 @@ set via_cut_pitch_m6_m7 {0.34 0.08}
 # ----------------------------------------------------------------------------
 set place_density       0.62
 set timing_mode         lockstep
-set report_modes        {lockstep freerun}

@@ -34,16 +34,16 @@ proc corner_libs {corner} {
 # ----------------------------------------------------------------------------
 # Technology and cell views
 # ----------------------------------------------------------------------------
-set tech_lef     $kit_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs    {}
+set tech_lef      $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs     {}
 foreach vt $vt_flavours {
   lappend cell_lefs $kit_dir/lef/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef
 }
-set sram_master  fakeram_256x128
-set sram_lef     $kit_dir/lef/$sram_master.lef
-set sram_lib     $kit_dir/lib/NLDM/$sram_master.lib
-set site_name    asap7sc7p5t
-set rc_script    $kit_dir/setRC.tcl
+set sram_master   fakeram_256x128
+set sram_lef      $kit_dir/lef/$sram_master.lef
+set sram_lib      $kit_dir/lib/NLDM/$sram_master.lib
+set site_name     asap7sc7p5t
+set rc_script     $kit_dir/setRC.tcl
 set tracks_script $kit_dir/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -59,6 +59,9 @@ set tap_cell          TAPCELL_ASAP7_75t_$primary_vt
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set scan_twins        [dict create DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3]
+
+# ABC maps against a load of four BUFx2 inputs (fF).
+set abc_load          3.898
 
 # ----------------------------------------------------------------------------
 # Grids shared by both levels
