@@ -23,22 +23,22 @@ The specification is `doc/spec.rst`, the ports and registers are in
 The design is **not signed off**. Both levels are synthesized at full size,
 floorplanned, gridded and placed; clock trees, routing and the full sign-off
 run are the next work. The figures below come from the runs recorded in
-`runs/`, on the commit named in each record.
+`runs/` and the testbench, on commit 4003c29.
 
-| Target (the specification's) | Limit | Measured | Run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lockstep throughput, rows per 1,000 core_clk cycles | 1,000 | 1,000 | bench `test=workload` |
 | Freerun throughput, rows per 1,000 pin_clk cycles | 1,000 | 1,000 | bench `test=freerun_throughput` |
 | Shortest lane_clk pulse over mux switches | 400 ps | 444 ps | `scripts/run_mux_sim.sh` |
 | All lanes stop and restart on the same edge | required | met | `scripts/run_mux_sim.sh`, every bench run |
-| Lane cells (planned 24,000) | informative | 13,869 placed | r02 |
-| Top own cells (planned 17,000) | informative | 19,157 placed | r03 |
+| Lane cells (planned 24,000) | informative | 14,017 placed | r02 |
+| Top own cells (planned 17,000) | informative | 19,561 placed | r03 |
 | Lane starting utilization, aspect | 58%, 3:1 | 58.3%, 3.005:1 | r02 |
-| Top starting utilization, aspect | 52%, 2:1 | 52.7%, 2.015:1 | r03 |
+| Top starting utilization, aspect | 52%, 2:1 | 52.8%, 2.02:1 | r03 |
 | Channels between lanes | 12 um or less | 11.2 um | r03 |
-| SLVT share of cells | 35% or less | lane 10.0%, top 6.7% | r02, r03 |
-| Placed setup WNS, lane, lockstep / freerun | within 5% of period | -54.6 / +37.5 ps | r02 |
-| Placed setup WNS, top, lockstep / freerun | within 5% of period | -205.5 / -205.5 ps | r03 |
+| SLVT share of cells | 35% or less | lane 9.9%, top 6.9% (placed) | r02, r03 |
+| Placed setup WNS at SS, lane, lockstep / freerun | within 5% of the period | +26.0 / +62.2 ps | r02 |
+| Placed setup WNS at SS, top, lockstep / freerun | within 5% of the period | +24.8 / +24.8 ps | r03 |
 | Setup and hold in all modes, SS and FF, routed | 0 ps | not run yet | |
 | Skew per domain across levels | 100 ps | not run yet | |
 | core_clk insertion | 600 ps | not run yet | |
