@@ -181,6 +181,11 @@ check-floorplan: $(BUILD)/dvse_lane/4_1_global_place.odb
 	  fi; \
 	done
 
+# ==============================================================================
+# Clock tree, routing and finishing
+# ==============================================================================
+include flow/backend.mk
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 

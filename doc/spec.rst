@@ -482,7 +482,7 @@ as below.
 Lane ports                                        Outside the lane     Clock
 ================================================  ===================  ==============
 ``vec_*``, ``rec_*``, ``cfg_*``                   60%                  core_clk
-``lane_run``, ``lane_rst``                        60%                  lane_clk
+``lane_run``, ``lane_rst``                        45%                  lane_clk
 ``pin_drive``, ``pin_drive_en``, ``pin_valid``    50%                  lane_clk
 ``pin_in``                                        40%                  lane_clk
 ================================================  ===================  ==============

@@ -48,7 +48,7 @@ output_pct = [0, 60]
 
 [[timing.port]]
 name      = ["lane_run", "lane_rst"]
-input_pct = [0, 60]
+input_pct = [0, 45]
 
 [[timing.port]]
 name       = ["pin_valid"]
