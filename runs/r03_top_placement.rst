@@ -27,14 +27,14 @@ lengths absorb (still 5 or 6 apb_clk cycles).
 
 The figures are given below.
 
-=============================  =============  =============  =============
-Figure                         First          Decode fix     Answer regs
-=============================  =============  =============  =============
-Placed cells (own)             19,157         19,157         19,561
-Cell area (own)                3,122 um2      3,122 um2      3,306 um2
-Lockstep WNS / TNS (ps)        -205.5 / -4944 -94.7 / -2711  +24.8 / 0
-Freerun WNS / TNS (ps)         -205.5 / -4944 -94.7 / -2711  +24.8 / 0
-=============================  =============  =============  =============
+=============================  ===============  ===============  ===============
+Figure                         First            Decode fix       Answer regs
+=============================  ===============  ===============  ===============
+Placed cells (own)             19,157           19,157           19,561
+Cell area (own)                3,122 um2        3,122 um2        3,306 um2
+Lockstep WNS / TNS (ps)        -205.5 / -4944   -94.7 / -2711    +24.8 / 0
+Freerun WNS / TNS (ps)         -205.5 / -4944   -94.7 / -2711    +24.8 / 0
+=============================  ===============  ===============  ===============
 
 The new worst endpoint is ``test_done`` in bank control at +24.8 ps. The path
 from the CSR's ``clock_select`` to the falling-edge enable synchronizer in

@@ -1,0 +1,20 @@
+=====================================================
+Runs
+=====================================================
+
+Each run that decided something is listed below with its figures. Slack is
+at SS in lockstep unless marked, in ps; area is the standard-cell area of the
+level without fill and taps. A dash means the stage was not reached.
+
+=====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
+Run    Level      Stage reached   WNS       TNS        Hold    Overflow  DRC    Area um2   Decided
+=====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
+r01    lane       synthesis       -         -          -       -         -      -          EXPECT_DEPTH 24 (12,512 cells mapped)
+r02    lane       placement       -54.6     -4,504     -       0         -      2,630      stall-broadcast budget 60% to 45%
+r02    lane       placement       +26.0     0          -       0         -      2,691      placement closed (freerun +62.2)
+r03    top        placement       -205.5    -4,944     -       0         -      3,122      CSR read return registered by lane
+r03    top        placement       +24.8     0          -       0         -      3,306      placement closed (freerun +24.8)
+r04    top        early sign-off  -         -          -       -         -      -          lane-view arcs disabled on the lib cell
+r05    lane       CTS (L0)        -301      -          -       -         -      -          mux output taken off the port nets
+r05    lane       routed (L2)     +10.6     0          -1.5    0         0      2,959      freerun -144.4 and FF hold -1.5 open
+=====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
