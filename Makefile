@@ -186,6 +186,33 @@ check-floorplan: $(BUILD)/dvse_lane/4_1_global_place.odb
 # ==============================================================================
 include flow/backend.mk
 
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+# Every level through GDS, the sign-off command at each level, then the
+# project's own checks. Each step runs even when an earlier one fails, and the
+# target fails if any did.
+OWN_CHECKS = \
+  "scripts/run_mux_sim.sh" \
+  "scripts/reset_xcheck" \
+  "scripts/scan_shift_sim $(BUILD)/dvse_lane/final.odb" \
+  "scripts/scan_shift_sim $(BUILD)/dvse_top/final.odb --chains 40-47" \
+  "python3 scripts/slvt_share.py $(BUILD)/dvse_top/final.v $(BUILD)/dvse_lane/final.v --top" \
+  "python3 scripts/utilization.py $(BUILD)/dvse_lane/4_place.odb --min-utilization 56.5 --max-utilization 59.5 --min-aspect 2.9 --max-aspect 3.1" \
+  "python3 scripts/utilization.py $(BUILD)/dvse_top/4_place.odb --min-utilization 50.5 --max-utilization 53.5 --min-aspect 0.48 --max-aspect 0.52"
+
+.PHONY: signoff
+signoff: lane-final top-final
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || failed=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $$check || failed=1; \
+	done; \
+	exit $$failed
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
