@@ -64,9 +64,9 @@ DR-11  medium  The top's M8 and M9 supply mesh lies outside  The top grid ends a
                its M1 to M7 layers.                          M7 straps over the whole die.                 for the supply layers. Top IR
                                                                                                            drop within 2% is open, not
                                                                                                            run yet.
-DR-12  low     The clock chain with RVT cells gives about    LVT clock cells, 500 ps budget.               Open, because the insertion
-               530 ps of core_clk insertion against the 500                                                delay check across the
-               ps plan.                                                                                    hierarchy is not written yet.
+DR-12  low     The clock chain with RVT cells gives about    LVT clock cells, 500 ps budget.               scripts/flat_check.sh clocks.
+               530 ps of core_clk insertion against the 500                                                Open: the first top tree
+               ps plan.                                                                                    reached about 785 ps at SS.
 SR-1   high    With literals only, lane_clk runs one cycle   Capture, expect delay and compare run on      compare_under_stalls
                in four. A delay line moving on lane_clk      lane_clk_free with a valid bit, and
                compares row 100 with the response to row     ``pin_valid`` marks each new row for the

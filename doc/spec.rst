@@ -891,5 +891,8 @@ Figure                   Measured as                            Script          
                          mode changes and seeds
 =======================  =====================================  ======================  ========  ======
 
-A check of the core_clk insertion delay across the hierarchy (section 12) is
-not written yet, and that target stands open.
+Flat timing and the clock targets across the hierarchy (section 12) are
+checked by ``scripts/flat_check.sh timing`` and ``scripts/flat_check.sh
+clocks``, which link the top with the eight lanes and read every level's
+netlist and parasitics. They have not yet run on a routed top, so those
+targets stand open.
