@@ -7,6 +7,7 @@ module dvse_bank_ctrl
 (
   input  logic                      clock,
   input  logic                      reset,
+  input  logic                      reset_n_raw,
 
   input  logic                      row_valid,
   output logic                      row_ready,
@@ -145,7 +146,9 @@ module dvse_bank_ctrl
   // Assertions
   // ----------------------------------------------------------------------------
   // checks_armed only qualifies the assertions, so that a start state before
-  // the first reset is not judged. Synthesis removes it with them.
+  // the first reset is not judged. Synthesis removes it with them. It can
+  // start set in simulation, so the raw reset, which is asserted before any
+  // clock edge, disables the checks as well.
   logic checks_armed;
 
   always_ff @(posedge clock) begin
@@ -154,22 +157,28 @@ module dvse_bank_ctrl
     end
   end
 
-  a_parity : assert property (@(posedge clock) disable iff (reset || !checks_armed)
+  a_parity : assert property (@(posedge clock)
+    disable iff (!reset_n_raw || reset || !checks_armed)
     !(write_enable && read_enable && (write_bank == read_bank)));
 
-  a_no_overfill : assert property (@(posedge clock) disable iff (reset || !checks_armed)
+  a_no_overfill : assert property (@(posedge clock)
+    disable iff (!reset_n_raw || reset || !checks_armed)
     !(write_enable && fill_full));
 
-  a_no_underread : assert property (@(posedge clock) disable iff (reset || !checks_armed)
+  a_no_underread : assert property (@(posedge clock)
+    disable iff (!reset_n_raw || reset || !checks_armed)
     !(read_enable && fill_empty));
 
-  a_read_order : assert property (@(posedge clock) disable iff (reset || !checks_armed)
+  a_read_order : assert property (@(posedge clock)
+    disable iff (!reset_n_raw || reset || !checks_armed)
     !read_enable || ({read_address, read_bank} == read_row - 1'b1));
 
-  a_credit : assert property (@(posedge clock) disable iff (reset || !checks_armed)
+  a_credit : assert property (@(posedge clock)
+    disable iff (!reset_n_raw || reset || !checks_armed)
     !read_enable || (credit_used <= CREDITS));
 
-  a_fill_flags : assert property (@(posedge clock) disable iff (reset || !checks_armed)
+  a_fill_flags : assert property (@(posedge clock)
+    disable iff (!reset_n_raw || reset || !checks_armed)
     (fill_empty == (bank_fill == 10'd0)) && (fill_full == (bank_fill == BANK_ROWS)));
 
 endmodule

@@ -7,6 +7,7 @@ module dvse_decoder
 (
   input  logic                   clock,
   input  logic                   reset,
+  input  logic                   reset_n_raw,
   input  logic                   scan_en,
 
   input  logic                   beat_valid,
@@ -298,7 +299,9 @@ module dvse_decoder
   // Assertions
   // ----------------------------------------------------------------------------
   // checks_armed only qualifies the assertions, so that a start state before
-  // the first reset is not judged. Synthesis removes it with them.
+  // the first reset is not judged. Synthesis removes it with them. It can
+  // start set in simulation, so the raw reset, which is asserted before any
+  // clock edge, disables the checks as well.
   logic checks_armed;
 
   always_ff @(posedge clock) begin
@@ -307,7 +310,8 @@ module dvse_decoder
     end
   end
 
-  a_pending_kept : assert property (@(posedge clock) disable iff (reset || !checks_armed)
+  a_pending_kept : assert property (@(posedge clock)
+    disable iff (!reset_n_raw || reset || !checks_armed)
     !(row_complete && literal_pending && !emit_literal));
 
 endmodule

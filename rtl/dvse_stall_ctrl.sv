@@ -169,7 +169,9 @@ module dvse_stall_ctrl
   // Assertions
   // ----------------------------------------------------------------------------
   // checks_armed only qualifies the assertions, so that a start state before
-  // the first reset is not judged. Synthesis removes it with them.
+  // the first reset is not judged. Synthesis removes it with them. It can
+  // start set in simulation, so the raw reset, which is asserted before any
+  // clock edge, disables the checks as well.
   logic checks_armed;
 
   always_ff @(posedge sel_clk) begin
@@ -180,12 +182,14 @@ module dvse_stall_ctrl
 
   // Push minus pop bounds the rows held in every lane FIFO, so a difference
   // above eight is an overflow and a wrapped one is a read while empty.
-  a_fifo_bounds : assert property (@(posedge sel_clk) disable iff (sel_reset || !checks_armed)
+  a_fifo_bounds : assert property (@(posedge sel_clk)
+    disable iff (!datapath_reset_n_raw || sel_reset || !checks_armed)
     (push_count - pop_count_sel) <= COUNT_BITS'(FIFO_ROWS));
 
   // In freerun a row may only be stored once the lanes have made the pop that
   // frees its slot, and a pop still waiting for its lane edge has not.
-  a_fifo_room : assert property (@(posedge core_clk) disable iff (datapath_reset || !checks_armed)
+  a_fifo_room : assert property (@(posedge core_clk)
+    disable iff (!datapath_reset_n_raw || datapath_reset || !checks_armed)
     !clock_select || ((push_count - pop_count_sel + COUNT_BITS'(lane_run)) <= COUNT_BITS'(FIFO_ROWS)));
 
 endmodule

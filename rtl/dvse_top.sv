@@ -215,6 +215,7 @@ module dvse_top
   dvse_decoder u_decoder (
     .clock           (core_root),
     .reset           (datapath_reset),
+    .reset_n_raw     (datapath_reset_n_raw),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
@@ -238,6 +239,7 @@ module dvse_top
   dvse_bank_ctrl u_bank_ctrl (
     .clock         (core_root),
     .reset         (datapath_reset),
+    .reset_n_raw   (datapath_reset_n_raw),
     .row_valid     (row_valid),
     .row_ready     (row_ready),
     .decoder_idle  (decoder_idle),
