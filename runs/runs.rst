@@ -17,4 +17,5 @@ r03    top        placement       +24.8     0          -       0         -      
 r04    top        early sign-off  -         -          -       -         -      -          lane-view arcs disabled on the lib cell
 r05    lane       CTS (L0)        -301      -          -       -         -      -          mux output taken off the port nets
 r05    lane       routed (L2)     +10.6     0          -1.5    0         0      2,959      freerun -144.4 and FF hold -1.5 open
+r06    lane       sign-off        -148.0    -148.0     -1.5    0         0      2,926      netlist names clash; 11 checks open
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
