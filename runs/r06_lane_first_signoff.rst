@@ -27,10 +27,10 @@ corners        pass
 sdc            pass
 constrained    pass
 exceptions     pass
-equiv, rtl,    error    the final netlist cannot be read: ``Cannot add cell
-structure,              \core_clk_balance1126 because a signal with the same
-crossings,              name was already created``
-power, ir
+equiv, rtl,    error    the final netlist cannot be read, because a cell
+structure,              and a net are both named core_clk_balance1126
+crossings,              (Yosys: cannot add cell, a signal with the same name
+power, ir               was already created)
 gatesim        fail     the same for the final netlist; on the synthesized
                         netlist the RTL assertions of the top fired at the
                         first edge from a random start
@@ -38,8 +38,8 @@ parasitics     fail     2 of 16,573 nets without parasitics, the same two
                         balance nets
 slack          fail     setup freerun SS -148.0 ps, hold lockstep and shift
                         FF -1.5 ps
-clocks         fail     ``core_clk: drives 2 registers with no tree
-                        between`` in every mode
+clocks         fail     core_clk drives 2 registers with no tree between,
+                        in every mode
 record         error    no row in runs/signoff.csv yet
 =============  =======  ====================================================
 
