@@ -16,14 +16,20 @@ shift.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering tests are in
-`doc/design_review.rst`.
+`doc/design_review.rst`. Chip integration starts from `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size,
-floorplanned, gridded and placed; clock trees, routing and the full sign-off
-run are the next work. The figures below come from the runs recorded in
-`runs/` and the testbench, on commit 4003c29.
+The design is **not signed off**. Both levels are synthesized at full size
+and placed on the designed floorplan, and both meet setup at placement in
+lockstep and freerun. The lane is routed to GDS, and its first whole run of the
+sign-off command (r06) passes placement, grid, routing, DRC, LVS, electrical,
+the constraint checks, bench, coverage and mutants; its open checks stand in
+`signoff/pending`. The top's clock tree and routing are not finished, so its
+whole run has not been made. The RTL is not frozen yet.
+
+The targets and the figures measured so far are listed below, from the runs
+recorded in `runs/` and the testbench, on commit a1cb21d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,7 +37,7 @@ run are the next work. The figures below come from the runs recorded in
 | Freerun throughput, rows per 1,000 pin_clk cycles | 1,000 | 1,000 | bench `test=freerun_throughput` |
 | Shortest lane_clk pulse over mux switches | 400 ps | 444 ps | `scripts/run_mux_sim.sh` |
 | All lanes stop and restart on the same edge | required | met | `scripts/run_mux_sim.sh`, every bench run |
-| Lane cells (planned 24,000) | informative | 14,017 placed | r02 |
+| Lane cells (planned 24,000) | informative | 14,017 placed, 16,561 routed | r02, r05 |
 | Top own cells (planned 17,000) | informative | 19,561 placed | r03 |
 | Lane starting utilization, aspect | 58%, 3:1 | 58.3%, 3.005:1 | r02 |
 | Top starting utilization, aspect | 52%, 2:1 | 52.8%, 2.02:1 | r03 |
@@ -39,13 +45,13 @@ run are the next work. The figures below come from the runs recorded in
 | SLVT share of cells | 35% or less | lane 9.9%, top 6.9% (placed) | r02, r03 |
 | Placed setup WNS at SS, lane, lockstep / freerun | within 5% of the period | +26.0 / +62.2 ps | r02 |
 | Placed setup WNS at SS, top, lockstep / freerun | within 5% of the period | +24.8 / +24.8 ps | r03 |
-| Setup and hold in all modes, SS and FF, routed | 0 ps | not run yet | |
-| Skew per domain across levels | 100 ps | not run yet | |
-| core_clk insertion | 600 ps | not run yet | |
-| Static IR drop, lane / top | 1% / 2% | not run yet | |
-
-Open items are listed in `signoff/pending` (sign-off checks) and `tb/pending`
-(testbench runs).
+| Routed lane setup, SS, lockstep / freerun | 0 ps | +10.6 / -148.0 ps | r06 |
+| Routed lane hold, FF, lockstep | 0 ps | -1.5 ps | r06 |
+| Lane DRC and LVS | clean | clean | r06 |
+| Skew, core_clk and lane_clk together, lane alone, SS / FF | 100 ps | 47.5 / 30.4 ps | r05 |
+| Skew and core_clk insertion across both levels | 100 ps, 600 ps | not measured on a routed top | |
+| Top setup and hold, all modes | 0 ps | not run yet | |
+| Static IR drop, lane / top | 1% / 2% | not computed yet | |
 
 ## Tools
 
@@ -61,7 +67,9 @@ off.
 |---|---|
 | `bash .ci/run` | the landing checks: bench, early sign-off, lane placement, floorplan check |
 | `make lane` / `make top` | synthesis through placement of a level, with timing reports |
-| `make lane-views` | the lane's LEF and Liberty views for the top |
+| `make lane-views` | the lane's LEF and Liberty views for the top, from placement |
+| `make lane-final` / `make top-final` | clock tree, routing, fill, GDS and final views of a level |
+| `make signoff` | every level to GDS, the sign-off command at each level, then the own checks |
 | `signoff run signoff/dvse_top.toml --only bench --out build/so_bench` | the testbench runs |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | the reference model's own tests |
 | `scripts/run_mux_sim.sh` | the clock mux pulse-width and same-edge simulation |
