@@ -149,7 +149,9 @@ set_false_path -hold -from $access_fields -to [get_clocks lane_clk]
 set_false_path -hold -from $read_data     -to [get_clocks core_clk]
 
 # lane_rst comes from the top on the lane clock, and the core side only
-# watches it through a synchronizer.
+# watches it through a synchronizer. Its bound is one period of the clock that
+# launches it, because each level of lane_rst is held for 8 of those cycles
+# and the core side waits to see it rise and fall.
 set lane_reset_sync [get_cells u_lane_csr.u_lane_reset_sync.stage*]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports lane_rst] -to $lane_reset_sync
+set_max_delay $pin_period -ignore_clock_latency -from [get_ports lane_rst] -to $lane_reset_sync
 set_false_path -hold -from [get_ports lane_rst] -to $lane_reset_sync

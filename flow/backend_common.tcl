@@ -1,5 +1,5 @@
 # ============================================================================
-# backend_common.tcl    Settings and helpers from the clock tree onward
+# backend_common.tcl    Settings and procedures from the clock tree onward
 # ============================================================================
 
 source $::env(FLOW_DIR)/config/$design.backend.tcl
@@ -163,7 +163,7 @@ proc clock_arrivals {} {
   }
   foreach pin $pins {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[regexp {^(DFFL|ICG)} $cell]} {
+    if {[regexp {^(DFFL|ICG)} $cell] || [dict exists $::block_insertion $cell]} {
       continue
     }
     set vertex [lindex [$pin vertices] 0]
@@ -314,7 +314,7 @@ proc balance_root {early late net_name keep} {
       break
     }
     set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $loads \
-      -buffer_name ${label}_balance -net_name ${label}_balance]
+      -buffer_name ${label}_balance_buffer -net_name ${label}_balance_net]
     set loads [list [get_full_name $buffer]/A]
     estimate_parasitics -placement
     set before $gaps

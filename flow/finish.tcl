@@ -29,8 +29,9 @@ set lefs [concat [list $tech_lef] $cell_lefs [list $sram_lef]]
 foreach view_dir [block_views] {
   lappend lefs {*}[glob -nocomplain $view_dir/*.lef]
 }
+# KLayout reads LEF paths relative to the DEF, so they are written in full.
 set file [open $out_dir/final.lefs w]
-puts $file [join $lefs "\n"]
+puts $file [join [lmap lef $lefs {file normalize $lef}] "\n"]
 close $file
 
 # ----------------------------------------------------------------------------

@@ -19,9 +19,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "dvse_lane"
-lef  = "build/dvse_lane/views/dvse_lane.lef"
+lef  = "build/dvse_lane/final_views/dvse_lane.lef"
 gds  = "build/dvse_lane/final.gds"
-lib  = { slow = "build/dvse_lane/views/dvse_lane_slow.lib", typical = "build/dvse_lane/views/dvse_lane_typical.lib", fast = "build/dvse_lane/views/dvse_lane_fast.lib" }
+lib  = { slow = "build/dvse_lane/final_views/dvse_lane_slow.lib", typical = "build/dvse_lane/final_views/dvse_lane_typical.lib", fast = "build/dvse_lane/final_views/dvse_lane_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Modes
