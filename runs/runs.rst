@@ -18,4 +18,5 @@ r04    top        early sign-off  -         -          -       -         -      
 r05    lane       CTS (L0)        -301      -          -       -         -      -          mux output taken off the port nets
 r05    lane       routed (L2)     +10.6     0          -1.5    0         0      2,959      freerun -144.4 and FF hold -1.5 open
 r06    lane       sign-off        -148.0    -148.0     -1.5    0         0      2,926      netlist names clash; 11 checks open
+r07    lane       sign-off        -32.1     -286.4     -10.9   0         0      2,929      names fixed; slack, clocks, record open
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
