@@ -3,8 +3,9 @@ Runs
 =====================================================
 
 Each run that decided something is listed below with its figures. Slack is
-at SS in lockstep unless marked, in ps; area is the standard-cell area of the
-level without fill and taps. A dash means the stage was not reached.
+at SS in lockstep unless marked, in ps; area is the cell area of the level
+without fill and taps, with the lanes and SRAMs counted at the routed top. A
+dash means the stage was not reached.
 
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 Run    Level      Stage reached   WNS       TNS        Hold    Overflow  DRC    Area um2   Decided
@@ -19,4 +20,5 @@ r05    lane       CTS (L0)        -301      -          -       -         -      
 r05    lane       routed (L2)     +10.6     0          -1.5    0         0      2,959      freerun -144.4 and FF hold -1.5 open
 r06    lane       sign-off        -148.0    -148.0     -1.5    0         0      2,926      netlist names clash; 11 checks open
 r07    lane       sign-off        -32.1     -286.4     -10.9   0         0      2,929      names fixed; slack, clocks, record open
+r08    top        sign-off        -372      -4,948     -99.5   0         2      68,647     clock tree, hold repair, mux-control SDC open
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================

@@ -22,14 +22,17 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 The design is **not signed off**. Both levels are synthesized at full size
 and placed on the designed floorplan, and both meet setup at placement in
-lockstep and freerun. The lane is routed to GDS, and its first whole run of the
-sign-off command (r06) passes placement, grid, routing, DRC, LVS, electrical,
-the constraint checks, bench, coverage and mutants; its open checks stand in
-`signoff/pending`. The top's clock tree and routing are not finished, so its
-whole run has not been made. The RTL is not frozen yet.
+lockstep and freerun. Both levels are routed to GDS. The lane's whole run of
+the sign-off command (r07) passes every check but slack, the clock tree of
+two mux enable flops, and the record row. The top's first whole run (r08)
+passes equivalence, structure, gate simulation, placement, grid and LVS, and
+misses timing by a wide margin: the top's hold repair after global routing was
+cut short, its clock tree exceeds the insertion limit, and some top
+constraints on the lane mux controls need rework. Every miss stands in
+`signoff/pending`. The RTL is not frozen yet.
 
 The targets and the figures measured so far are listed below, from the runs
-recorded in `runs/` and the testbench, on commit a1cb21d.
+recorded in `runs/` and the testbench, on commit 92baaf1.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,13 +48,15 @@ recorded in `runs/` and the testbench, on commit a1cb21d.
 | SLVT share of cells | 35% or less | lane 9.9%, top 6.9% (placed) | r02, r03 |
 | Placed setup WNS at SS, lane, lockstep / freerun | within 5% of the period | +26.0 / +62.2 ps | r02 |
 | Placed setup WNS at SS, top, lockstep / freerun | within 5% of the period | +24.8 / +24.8 ps | r03 |
-| Routed lane setup, SS, lockstep / freerun | 0 ps | +10.6 / -148.0 ps | r06 |
-| Routed lane hold, FF, lockstep | 0 ps | -1.5 ps | r06 |
-| Lane DRC and LVS | clean | clean | r06 |
+| Routed lane setup, SS, lockstep / freerun | 0 ps | -32.1 / met | r07 |
+| Routed lane hold, FF, lockstep | 0 ps | -10.9 ps | r07 |
+| Lane DRC and LVS | clean | clean | r07 |
+| Lane static IR drop | 1% | 0.26% | r07 |
 | Skew, core_clk and lane_clk together, lane alone, SS / FF | 100 ps | 47.5 / 30.4 ps | r05 |
-| Skew and core_clk insertion across both levels | 100 ps, 600 ps | not measured on a routed top | |
-| Top setup and hold, all modes | 0 ps | not run yet | |
-| Static IR drop, lane / top | 1% / 2% | not computed yet | |
+| Routed top setup / hold, lockstep, SS | 0 ps | -372 / -99.5 ps | r08 |
+| core_clk insertion across both levels | 600 ps | about 743 ps (back-end report) | r08 |
+| Top DRC | clean | 2 markers (M4 spacing) | r08 |
+| Top static IR drop | 2% | see r08 | r08 |
 
 ## Tools
 
