@@ -39,4 +39,6 @@ Freerun WNS / TNS              +37.5 / 0      +62.2 / 0
 The "after" figures also include the RTL fixes of the same hour (reset release
 order and the freerun pop count), which do not touch these paths.
 
+The final figures are from commit 4003c29.
+
 Not checked here: hold, which needs the clock tree.

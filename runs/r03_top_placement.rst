@@ -41,5 +41,7 @@ from the CSR's ``clock_select`` to the falling-edge enable synchronizer in
 ``u_lane_0``'s mux had +47 ps here and -11.8 ps in an intermediate placement,
 so it is sensitive to placement and is watched at the clock tree.
 
+The final figures are from commit 4003c29.
+
 Not checked here: hold and clock skew, which need the clock tree, and the
 lanes' inner paths, which the views leave out.

@@ -31,8 +31,10 @@ cut short, its clock tree exceeds the insertion limit, and some top
 constraints on the lane mux controls need rework. Every miss stands in
 `signoff/pending`. The RTL is not frozen yet.
 
-The targets and the figures measured so far are listed below, from the runs
-recorded in `runs/` and the testbench, on commit 92baaf1.
+The targets and the figures measured so far are listed below. Each run record
+in `runs/` names the commit it ran on (the placement figures are from commit
+4003c29, the routed lane from aa0413d, the routed top from aa0413d), and the
+testbench figures hold on every commit since 59c917d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
