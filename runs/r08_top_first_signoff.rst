@@ -37,6 +37,8 @@ placement, grid   pass
 lvs               pass
 power             pass
 parasitics        pass
+routing           pass     no marker, no open or short
+ir                pass     1.76% (limit 2%) at 128 mW of workload power
 corners           pass
 sdc, constrained  pass
 exceptions        pass
@@ -55,7 +57,6 @@ crossings         open     16 crossings from ``lane_rst`` into the lanes have
 macros            open     the lane LEF given to the run differs in its
                            obstructions from the one used for routing
 drc               open     2 markers of M4.S.2 at (353.3, 129.7)
-ir, routing       open     not finished when this record was written
 ================  =======  ====================================================
 
 The next work follows from the causes: a strong buffer after the test clock

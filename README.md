@@ -25,8 +25,8 @@ and placed on the designed floorplan, and both meet setup at placement in
 lockstep and freerun. Both levels are routed to GDS. The lane's whole run of
 the sign-off command (r07) passes every check but slack, the clock tree of
 two mux enable flops, and the record row. The top's first whole run (r08)
-passes equivalence, structure, gate simulation, placement, grid and LVS, and
-misses timing by a wide margin: the top's hold repair after global routing was
+passes equivalence, structure, gate simulation, placement, grid, routing, LVS
+and IR drop (1.76% against 2%), and misses timing by a wide margin: the top's hold repair after global routing was
 cut short, its clock tree exceeds the insertion limit, and some top
 constraints on the lane mux controls need rework. Every miss stands in
 `signoff/pending`. The RTL is not frozen yet.
@@ -58,7 +58,8 @@ testbench figures hold on every commit since 59c917d.
 | Routed top setup / hold, lockstep, SS | 0 ps | -372 / -99.5 ps | r08 |
 | core_clk insertion across both levels | 600 ps | about 743 ps (back-end report) | r08 |
 | Top DRC | clean | 2 markers (M4 spacing) | r08 |
-| Top static IR drop | 2% | see r08 | r08 |
+| Top static IR drop | 2% | 1.76% | r08 |
+| IR drop of both levels together | 3% | 2.02% (0.26% + 1.76%) | r07, r08 |
 
 ## Tools
 
