@@ -31,9 +31,9 @@ M7 tracks of a lane line up with those of the top.
 
 The lanes stand side by side against the north core edge at a pitch of 51.84 um
 (x = 53.568 + 51.84 i um for lane i), with channels of 11.232 um. Each lane's
-bank pair lies below it, between y = 36.72 um and 120.72 um, and the fail-log
-SRAM closes the SRAM band at the east core edge. The floorplan is derived in
-Dahlonega-VSE Specification, section 11.
+bank pair lies below it, between y = 28.08 um and 112.08 um (17.52 um under
+the lane row), and the fail-log SRAM closes the SRAM band at the east core
+edge. The floorplan is derived in Dahlonega-VSE Specification, section 11.
 
 1.2 Pins
 --------

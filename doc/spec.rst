@@ -726,8 +726,20 @@ Each lane's bank pair sits directly below it, with the two SRAMs mirrored so
 that their M4 pin edges face each other. The channel between them is 42 - 2 x
 16.72 = 8.56 um wide and holds the decoder slice, the write data and the read
 register, so the 128-bit read bus runs straight up into the lane's south edge.
-Below the lanes the height is 257 - 125 - 84 = 48 um, of which about 3 um is
-kept between the lane row and the SRAM band and 45 um forms the south strip.
+Below the lanes the height is 257 - 125 - 84 = 48 um, of which about 3 um was
+planned between the lane row and the SRAM band and 45 um for the south strip.
+As built (die 513.216 x 253.800 um), the lane row starts at y = 129.60 um and
+the SRAM band spans y = 28.08 to 112.08 um, which leaves a gap of 17.52 um
+under the lane row and a south strip of 25.92 um. The gap carries every
+horizontal wire between the lanes' south pins and the top logic, the lane
+trunks of the tree and the leaf buffers of the register tree, since the lanes
+block M1 to M6 and the SRAMs M1 to M4. With a gap of 8.88 um, global routing
+of the first routed tops detoured clock nets out of the gap by up to 340 um
+(one leaf net of the register tree read 430 ps late), and the hold repair
+after global routing did not converge. With 17.52 um the detours are gone.
+The south strip held only 480 um2 of cells at 8.88 um, so it gave up the
+height. The gap lies between the lane row and the SRAMs, not between two
+partitions, so the 12 um channel limit does not apply to it.
 The south strip holds the ingest, the decoder control and the stall controller
 at its middle, where the clock ports enter. The east end, about 45 um wide,
 holds the fail-log SRAM and the APB, CSR and merger logic. The west end carries

@@ -27,7 +27,7 @@ set macro_row_halo      {2.16 2.16}
 set lane_master         dvse_lane
 set lane_channel        10.368
 set lane_halo           1.08
-set bank_gap            8.64
+set bank_gap            17.28
 set bank_channel        12.096
 set sram_halo           2.16
 set bank_sram_pattern   {^u_bank_pair_(\d+)\.u_bank_(even|odd)\.}
