@@ -178,8 +178,12 @@ blocks nor clock-gated branches well.
    sel_clk, whose mux hangs on the trunks like the lanes, is delayed to the
    lane registers too.
 4. Leaves of the top tree whose registers arrive early get delay buffers ahead
-   of their driver, and the SRAM clock buffers hang one level above the
-   register leaves (``flow/dvse_top.clock.tcl``).
+   of their driver (``flow/dvse_top.clock.tcl``). Each bank SRAM's clock
+   buffer sits at the SRAM's clock pin and takes the clock input net of its
+   bank pair's read gate, so the SRAM is clocked a little before the gated
+   registers that drive its write data, and that data needs few hold buffers.
+   The fail-log SRAM's buffer hangs one level above the nearest register
+   leaf.
 
 The lane itself delays its core_clk registers to the registers behind its mux
 and stall gate. The limits on insertion delay and skew are given in

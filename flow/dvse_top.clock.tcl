@@ -75,8 +75,70 @@ proc nearest_register_leaf {box root_name} {
   return $best
 }
 
+# A bank SRAM's write inputs come from registers one clock gate and a gated
+# tree below the bank pair's read gate, which sits beside the pair. Its clock
+# buffer therefore takes the read gate's own clock input net and sits at the
+# SRAM's clock pin: the SRAM is clocked a little before those registers and
+# needs no hold buffers on its write data. Hung on the tree's leaves, where
+# the nearest register leaf lay up to 100 um away across the SRAM band, the
+# SRAMs were clocked up to 150 ps after those registers at FF and took some
+# 10,000 hold buffers, which cost 100 ps of setup on the write data.
+proc sram_clock_pin {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock buffer [$buffer getName] drives no SRAM"
+}
+
+proc sram_clock_pin_or_null {inst} {
+  if {![string match *_ram_clock [$inst getName]]} {
+    return NULL
+  }
+  return [sram_clock_pin $inst]
+}
+
+proc move_input {inst net} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect $net
+  $inst setDoNotTouch $held
+}
+
+set bank_srams 0
+foreach inst [$block getInsts] {
+  set sram_pin [sram_clock_pin_or_null $inst]
+  if {$sram_pin eq "NULL" || ![regexp $bank_sram_pattern [[$sram_pin getInst] getName] -> index]} {
+    continue
+  }
+  set gate [$block findInst u_bank_pair_$index.u_read_gate.u_gate]
+  if {$gate eq "NULL"} {
+    error "no read gate for bank pair $index"
+  }
+  set net [[$gate findITerm CLK] getNet]
+  move_input $inst $net
+  set pin_box  [$sram_pin getBBox]
+  set sram_box [[$sram_pin getInst] getBBox]
+  $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[$sram_box yMax] + [[$inst getMaster] getHeight]}]
+  incr bank_srams
+  puts "[$inst getName] on [$net getName], at its SRAM's clock pin"
+}
+if {$bank_srams != 2 * [llength [lsearch -all -inline -regexp \
+      [lmap i [$block getInsts] {$i getName}] {^u_bank_pair_\d+\.u_read_gate\.u_gate$}]]} {
+  error "$bank_srams bank SRAMs hung on read gate nets"
+}
+
+# The fail-log SRAM stays on the register tree.
 foreach inst [$block getInsts] {
   if {![string match *_ram_clock [$inst getName]]} {
+    continue
+  }
+  set sram_pin [sram_clock_pin $inst]
+  if {[regexp $bank_sram_pattern [[$sram_pin getInst] getName]]} {
     continue
   }
   set input [$inst findITerm A]
@@ -129,8 +191,11 @@ proc leaf_groups {} {
   sta::worst_slack_cmd max
   set ::leaf_nets {}
   set pins [all_registers -clock core_clk -clock_pins]
+  # The bank SRAMs are clocked early on purpose (above) and get no delay.
   foreach sram [get_cells -quiet -filter "ref_name == $::sram_master" *] {
-    lappend pins [get_pins [get_full_name $sram]/clk]
+    if {![regexp $::bank_sram_pattern [get_full_name $sram]]} {
+      lappend pins [get_pins [get_full_name $sram]/clk]
+    }
   }
   set groups {}
   foreach pin $pins {
