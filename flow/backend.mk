@@ -91,6 +91,12 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/.detail_route.hash
 # globally, and a last session routes the level in detail.
 ECO_SESSIONS := lockstep:slow:design+setup+hold lockstep:fast:hold freerun:fast:hold lockstep:slow:route
 
+# The top also misses hold at the typical corner across its lane boundary
+# (run r10), which its own session repairs.
+TOP_ECO_SESSIONS := lockstep:slow:design+setup+hold lockstep:fast:hold lockstep:typical:hold \
+                    freerun:fast:hold lockstep:slow:route
+$(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
+
 
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
 	from=6_route; for session in $(ECO_SESSIONS); do \

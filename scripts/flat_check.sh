@@ -13,7 +13,8 @@ usage: scripts/flat_check.sh timing|clocks [options]
                        (default build/signoff/dvse_top)
   --lane DIR           lane output folder, same layout (default build/signoff/dvse_lane)
   --top-netlist FILE   --top-spef FILE   --lane-netlist FILE   --lane-spef FILE
-                       explicit files; "{corner}" in a SPEF path becomes slow or fast
+                       explicit files; "{corner}" in a SPEF path becomes slow or fast,
+                       "{code}" the sign-off corner name SS or FF
   --modes LIST         default "lockstep freerun shift"
   --corners LIST       default "slow fast"
   --jobs N             sessions at once, one thread each (default 4)
@@ -57,11 +58,25 @@ while [ $# -gt 0 ]; do
   esac
   shift
 done
-per_corner='parasitics/{corner}.spef'
+# The sign-off command names its extractions by corner code.
+per_corner='parasitics/{code}.spef'
 top_netlist=${top_netlist:-$top/layout/final.v}
 top_spef=${top_spef:-$top/$per_corner}
 lane_netlist=${lane_netlist:-$lane/layout/final.v}
 lane_spef=${lane_spef:-$lane/$per_corner}
+
+# A per-corner path with {corner} (slow, fast) or {code} (SS, FF) filled in.
+corner_path() {
+  local path=$1 corner=$2 code
+  case $corner in
+    slow) code=SS ;;
+    fast) code=FF ;;
+    typical) code=TT ;;
+    *) echo "unknown corner $corner" >&2; return 1 ;;
+  esac
+  path=${path//\{corner\}/$corner}
+  echo "${path//\{code\}/$code}"
+}
 
 export LIB_DIR=${LIB_DIR:-build/lib}
 export FLAT_REPORT_DIR=build/flatcheck/reports
@@ -81,7 +96,7 @@ if [ $self_test = 1 ]; then
   export FLAT_REPORT_DIR=$log_dir/reports
   mkdir -p $FLAT_REPORT_DIR
   if [ $kind = timing ]; then
-    source_spef=${lane_spef//\{corner\}/slow}
+    source_spef=$(corner_path "$lane_spef" slow)
     [ -s "$source_spef" ] || { echo "FAIL  self-test: no lane SPEF at $source_spef to cut"; exit 1; }
     lines=$(wc -l < "$source_spef")
     head -n $((lines / 2)) "$source_spef" > $log_dir/lane_truncated.spef
@@ -98,8 +113,8 @@ run_session() {
   local mode=$1 corner=$2
   local log=$log_dir/$kind.$mode.$corner.log
   FLAT_MODE=$mode FLAT_CORNER=$corner \
-  FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=${top_spef//\{corner\}/$corner} \
-  FLAT_LANE_NETLIST=$lane_netlist FLAT_LANE_SPEF=${lane_spef//\{corner\}/$corner} \
+  FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$(corner_path "$top_spef" $corner) \
+  FLAT_LANE_NETLIST=$lane_netlist FLAT_LANE_SPEF=$(corner_path "$lane_spef" $corner) \
     timeout ${FLAT_TIMEOUT:-1800} sta -no_splash -threads 1 -exit $script > $log 2>&1
   echo $? > $log.status
 }
