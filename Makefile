@@ -205,7 +205,7 @@ OWN_CHECKS = \
   "scripts/reset_xcheck" \
   "scripts/scan_shift_sim $(BUILD)/dvse_lane/final.odb" \
   "scripts/scan_shift_sim $(BUILD)/dvse_top/final.odb --chains 40-47" \
-  "python3 scripts/slvt_share.py $(BUILD)/dvse_top/final.v $(BUILD)/dvse_lane/final.v --top" \
+  "python3 scripts/slvt_share.py $(BUILD)/dvse_top/final.v $(BUILD)/dvse_lane/final.v --top dvse_top" \
   "python3 scripts/utilization.py $(BUILD)/dvse_lane/4_place.odb --min-utilization 56.5 --max-utilization 59.5 --min-aspect 2.9 --max-aspect 3.1" \
   "python3 scripts/utilization.py $(BUILD)/dvse_top/4_place.odb --min-utilization 50.5 --max-utilization 53.5 --min-aspect 0.48 --max-aspect 0.52" \
   "scripts/flat_check.sh timing" \

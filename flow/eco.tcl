@@ -107,27 +107,34 @@ set nets_before  [net_state]
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 foreach repair $repairs {
-  switch $repair {
-    design {
+  switch -regexp -matchvar match $repair {
+    {^design(_margin)?$} {
       # Slew, capacitance and wire length on the extracted wires. The test
       # controls are freed, since the mode holds them constant and the
       # repair would skip their nets, and the mode is read again after.
       # The repair estimates the nets it changes by placement, because some
       # routed nets' guides no longer reach every pin.
+      # design_margin leaves 15% of the slew and capacitance limits free:
+      # sign-off read slews up to 43 ps over the 320 ps limit on nets that
+      # the plain repair had left within it (run r11).
       free_test_controls
       estimate_parasitics -placement
       read_spef $spef
-      repair_design
+      if {[lindex $match 1] ne ""} {
+        repair_design -slew_margin 15 -cap_margin 15
+      } else {
+        repair_design
+      }
       read_mode_sdc $mode
       set_backend_parasitics
       set_propagated_clock [all_clocks]
       estimate_parasitics -global_routing
       read_spef $spef
     }
-    setup {
+    {^setup$} {
       repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     }
-    hold {
+    {^hold$} {
       repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
         -skip_buffer_removal -verbose
     }
