@@ -94,8 +94,9 @@ ECO_SESSIONS := lockstep:slow:design+setup+hold lockstep:fast:hold freerun:fast:
 # The top also misses hold at the typical corner across its lane boundary
 # (run r10), and in shift, where scan_clk reaches the APB registers some
 # 350 ps before the core registers, on the functional paths between them
-# and at the APB outputs (run r11). Its design repair leaves a margin.
-TOP_ECO_SESSIONS := lockstep:slow:design_margin+setup+hold lockstep:fast:hold lockstep:typical:hold \
+# and at the APB outputs (run r11). Its design repair leaves a margin, and
+# its clock leaves are balanced on the extracted wires first.
+TOP_ECO_SESSIONS := lockstep:slow:clock+design_margin+setup+hold lockstep:fast:hold lockstep:typical:hold \
                     freerun:fast:hold shift:slow:hold shift:fast:hold lockstep:slow:route
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
 

@@ -103,6 +103,144 @@ set insts_before [instance_state]
 set nets_before  [net_state]
 
 # ----------------------------------------------------------------------------
+# Clock leaves on the extracted wires
+# ----------------------------------------------------------------------------
+# The tree stage balances the leaves on placement estimates, which read the
+# long branches of the top late against the short ones near the clock ports
+# (run r11: the ingest's port registers lay within 30 ps of the mean on the
+# estimate and 93 ps before it on the extraction at SS). The clock repair
+# measures each leaf net's mean register arrival at the session's corner and
+# puts delay buffers ahead of the leaves that arrive early against the mean
+# of all core_clk registers, one buffer step for each step of the gap. A
+# register clocked from a net that also drives the tree's buffers gets a
+# buffer of its own, for its clock slew.
+set delay_steps {slow 21.0 typical 16.0 fast 12.0}
+
+proc core_clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times  {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] && $clock eq "core_clk"} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return {}
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# Puts a buffer of the given cell ahead of a load pin (an odb ITerm), at the
+# load's place, by hand: insert_buffer legalizes the new cell at once, which
+# crashes here without the detailed placer's set-up. The load's held clock
+# cell is released for it and held again. Returns the buffer's input ITerm.
+proc buffer_ahead {iterm cell label} {
+  set block  [ord::get_db_block]
+  set inst   [$iterm getInst]
+  set net    [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $label]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${label}_net]
+  $output setSigType CLOCK
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $output
+  $inst setDoNotTouch $held
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setDoNotTouch 1
+  return [$buffer findITerm A]
+}
+
+proc odb_iterm {pin} {
+  return [sta::sta_to_db_pin $pin]
+}
+
+proc repair_clock_leaves {corner} {
+  sta::worst_slack_cmd max
+  set groups {}
+  set all    {}
+  set loose  {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(SDF|DFF|ASYNC)} $cell] || [regexp {^DFFL} $cell]} {
+      continue
+    }
+    # The clock muxes' enable flops sit on the lane trunks by design.
+    set net [get_nets -of_objects $pin]
+    set on_trunk 0
+    foreach {trunk pattern} $::clock_trunks {
+      if {[string match ${trunk}* [get_full_name $net]]} {
+        set on_trunk 1
+      }
+    }
+    set arrival [core_clock_arrival $pin]
+    if {$on_trunk || $arrival eq ""} {
+      continue
+    }
+    lappend all $arrival
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    # A register on a net that also feeds the tree's own buffers (the tree
+    # builder's dummy loads, whose outputs drive nothing, aside)
+    set feeds_tree 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set load_cell [get_cells -of_objects $load]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [get_property $load_cell ref_name]]} {
+        set output [get_nets -quiet -of_objects [get_pins -of_objects $load_cell -filter "direction == output"]]
+        if {[llength $output] && [llength [get_pins -quiet -of_objects $output -filter "direction == input"]]} {
+          set feeds_tree 1
+        }
+      }
+    }
+    if {$feeds_tree} {
+      lappend loose $pin
+      continue
+    }
+    dict lappend groups [get_full_name $net] $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set step [dict get $::delay_steps $corner]
+  puts [format "Clock leaves at %s: %d registers, mean %.1f ps, step %.1f ps" $corner [llength $all] $mean $step]
+
+  set buffers 0
+  set leaves  0
+  dict for {net_name arrivals} $groups {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set count [expr {min($::clock_leaf_delay_limit, int(round(($mean - $leaf_mean) / $step)))}]
+    if {$count < 1} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    set cell   [get_cells -of_objects $driver]
+    set input  [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
+    set load   [odb_iterm [get_pins [get_full_name $cell]/$input]]
+    set label  [regsub -all {[^A-Za-z0-9_]} [get_full_name $cell] _]_eco_delay
+    for {set i 0} {$i < $count} {incr i} {
+      set load [buffer_ahead $load $::clock_delay_buffer ${label}_$i]
+      incr buffers
+    }
+    puts [format "  %s: %d registers at %.1f ps, %d delay buffers" $net_name [llength $arrivals] $leaf_mean $count]
+    incr leaves
+  }
+  foreach pin $loose {
+    set label [regsub -all {[^A-Za-z0-9_]} [get_full_name [get_cells -of_objects $pin]] _]_eco_clock
+    buffer_ahead [odb_iterm $pin] $::clock_root_buffer $label
+    puts "  [get_full_name $pin]: own clock buffer"
+  }
+  puts "Clock leaves: $buffers delay buffers ahead of $leaves leaves, [llength $loose] registers buffered alone"
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 global_route -start_incremental
@@ -128,6 +266,11 @@ foreach repair $repairs {
       read_mode_sdc $mode
       set_backend_parasitics
       set_propagated_clock [all_clocks]
+      estimate_parasitics -global_routing
+      read_spef $spef
+    }
+    {^clock$} {
+      repair_clock_leaves $corner
       estimate_parasitics -global_routing
       read_spef $spef
     }
