@@ -21,26 +21,22 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The design is **not signed off**. The lane (`dvse_lane`) is signed off: its
-whole run of the sign-off command gives SIGNOFF PASS (run r09, flow of commit
-b11cc41), with setup +1.5 ps and hold +4.7 ps at the worst corners, DRC and
-LVS clean, and 0.26% IR drop. The top (`dvse_top`) is routed to GDS with the
-routed lane's views, its balanced lane trunks and its new constraints (run
-r10, flow of commit 537c2c8), and its whole sign-off run is recorded in
-`runs/`. That layout is functionally wrong: the clock step hung the clock
-buffer of SRAM `u_bank_pair_7.u_bank_even` on a data net, which equivalence,
-the RTL comparison and the gate simulation caught. The fault is fixed in the
-flow (commit 9250eba), and the top must be rebuilt from its clock tree; the
-rebuild was started and stopped at the hold repair after global routing, which
-was not converging. Two of the top's stages were also cut in r10 for time:
-the hold repair after global routing and the routed repair (ECO) stage. Every
-miss stands in `signoff/pending`. The RTL is frozen at commit 52cd439
-(Dahlonega-VSE Specification, section 16).
+whole run of the sign-off command gives SIGNOFF PASS (run r09), with setup
++1.5 ps and hold +4.7 ps at the worst corners, DRC and LVS clean, and 0.26% IR
+drop. The lane was rebuilt with the current flow in run r11: its netlist and
+DEF are identical to r09's, and a whole sign-off run on it passed again.
 
-The lane's flow has changed since b11cc41 only in ways that keep its
-behaviour (which clock drivers are held through the repairs, and whether
-setup is repaired at global routing, are now settings, set for the lane as
-before), but the stage stamps see the changed files, so `make` rebuilds the
-lane from its clock tree on. That rebuild has not run yet.
+The top (`dvse_top`) was rebuilt from synthesis to GDS with every stage of the
+flow in run r11 (flow of commit 49b8120), after two floorplan and clock
+changes: the gap under the lane row is 17.52 um (global routing had detoured
+clock nets out of the 8.88 um gap), and each bank SRAM is clocked at its pin
+from its pair's read-gate net (some 10,700 hold buffers on the SRAM write data
+became 5,400). Of its sign-off run's checks, 19 pass; equivalence, the RTL
+comparison, the gate simulation, crossings, power, IR drop, the constraints
+check and the record failed only on their pending rows from r10, which had
+nothing left to fail and are removed; and three are open: slack, clocks and
+electrical. Every miss stands in `signoff/pending` with its figure. The RTL is
+frozen at commit 52cd439 (Dahlonega-VSE Specification, section 16).
 
 The targets and the figures measured so far are listed below, each with the
 run that gave it.
@@ -51,49 +47,58 @@ run that gave it.
 | Freerun throughput, rows per 1,000 pin_clk cycles | 1,000 | 1,000 | bench `test=freerun_throughput` |
 | Shortest lane_clk pulse over mux switches | 400 ps | 444 ps | `scripts/run_mux_sim.sh` |
 | All lanes stop and restart on the same edge | required | met | `scripts/run_mux_sim.sh`, every bench run |
-| Line and branch coverage | 90% | 100% / 100% | r09 |
+| Line and branch coverage | 90% | 100% / 100% | r09, r11 |
 | Lane cells (planned 24,000) | informative | 14,303 synthesized, 16,453 routed | r09 |
-| Top own cells (planned 17,000) | informative | 15,620 synthesized | r03 |
+| Top own cells (planned 17,000) | informative | 15,696 synthesized | r11 |
 | Lane starting utilization, aspect | 58%, 3:1 | 58.3%, 3.005:1 (40.608 x 122.040 um) | r02 |
-| Top starting utilization, aspect | 52%, 2:1 | 52.8%, 2.02:1 (513.216 x 253.800 um) | r03 |
+| Top starting utilization, aspect | 52%, 2:1 | 53.1% at placement, 2.02:1 (513.216 x 253.800 um) | r11 |
 | Channels between lanes | 12 um or less | 11.2 um | r03 |
-| Lane sign-off | SIGNOFF PASS | PASS | r09 |
+| Lane sign-off | SIGNOFF PASS | PASS | r09, again on the r11 rebuild |
 | Lane setup / hold, worst mode and corner | 0 ps | +1.5 / +4.7 ps | r09 |
 | Lane clock latency, SS | informative | 312 ps | r09 |
-| Lane mean register clock arrival at SS, lane_clk / core_clk | within the 40 ps share | 298 / 312 ps | r09 |
 | Lane DRC and LVS | clean | clean | r09 |
 | Lane static IR drop | 1% | 0.26% | r09 |
-| Top sign-off | SIGNOFF PASS | not signed off: r10 is functionally wrong (one SRAM clocked from a data net by a fault of the clock step, fixed since) | r10 |
-| Top setup, lockstep SS | 0 ps | -118 ps on 50 endpoints (r08: -372 ps) | r10 |
-| Top hold, lockstep SS / FF | 0 ps | -65.5 / -103.9 ps (hold repair after global routing and the routed repair not run) | r10 |
-| Top port-register spread, SS | 44.4 ps | 69.8 ps | r10 |
-| core_clk insertion across both levels, SS | 600 ps | about 626 ps (estimate at the tree stage; not measured on a valid routed top) | r10 |
-| Skew across both levels, SS | 100 ps | about 100 ps (same estimate) | r10 |
-| Top DRC, LVS | clean | clean | r10 |
-| Top static IR drop | 2% | not measured on r10 (1.76% in r08) | r08 |
-| Top scan chains flushed | every chain | 8 chains, 5,572 flops | r10 netlist |
+| Top sign-off | SIGNOFF PASS | not signed off: slack, clocks, electrical open | r11 |
+| Top setup, lockstep SS | 0 ps | -9.8 ps on 1 endpoint | r11 |
+| Top hold, lockstep FF / TT | 0 ps | -10.7 ps on 22 / -2.8 ps on 1 endpoint | r11 |
+| Top hold, shift SS | 0 ps | -272.5 ps on 81 endpoints, output hold -165.9 ps on 35 | r11 |
+| Top slew, SS | 320 ps | 363 ps on 12 pins | r11 |
+| Top port-register spread, SS / TT / FF | 44.4 ps | 93.3 / 70.8 / 58.8 ps | r11 |
+| Top clock slew, TT | 60 ps | 162 ps on 1 pin, 61 to 67 ps on 22 | r11 |
+| core_clk insertion across both levels, SS | 600 ps | 642.5 ps | r11, `scripts/flat_check.sh clocks` |
+| core_clk skew across both levels, SS | 100 ps | 173.5 ps | r11, `scripts/flat_check.sh clocks` |
+| Flat setup / hold across both levels, lockstep | 0 ps | -30.6 ps (SS) / -19.7 ps (FF) | r11, `scripts/flat_check.sh timing` |
+| Top DRC, LVS | clean | clean | r11 |
+| Top static IR drop | 2% | 0.86% | r11 |
+| Top power, workload | informative | 180.5 mW | r11 |
+| Top scan chains flushed | every chain | 8 chains, 5,572 flops | r11 netlist |
 | Lane scan chains flushed | every chain | 5 chains, 4,757 flops | r09 |
+| SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
 | Mutants caught, lane / top | 85% (control 70%) | 90% and 100% / 96.7% and 90% | r09, r10 |
 
 The open items are these:
 
-* The top must be rebuilt from its clock tree with the fixed SRAM clock step,
-  through the hold repair after global routing and the routed repair, and
-  signed off again. The stopped rebuild read -343 ps of hold at a CSR scan
-  input after global routing, which must be understood first.
-* The estimated core_clk insertion (about 626 ps at SS) is over the 600 ps
-  limit, because the trunk of the top is wire-bound (Dahlonega-VSE
-  Specification, section 12). The port registers of the ingest miss the
-  44.4 ps spread by 25 ps.
-* Flat timing and the clock report across both levels
-  (`scripts/flat_check.sh timing` and `clocks`) have not run on a routed top
-  that passes equivalence.
+* Top slack (r11): the shift hold misses, because scan_clk reaches the APB
+  registers some 350 ps before the core registers, on the functional paths
+  between the two and at the APB outputs; one setup path into the ingest's
+  gate enable (-9.8 ps) and 22 hold paths into the decoder slices (-10.7 ps
+  at FF), which the routed repair left at +5 ps before the last detailed
+  routing.
+* Top clocks (r11): the ingest's port registers arrive 93 ps before the mean
+  at SS on the extracted wires, though the tree stage had them within 30 ps
+  on its estimate; one register hangs on a mid-level tree net.
+* core_clk insertion is 642.5 ps at SS against 600 ps, at bank pair 2's
+  read-clock tree (Dahlonega-VSE Specification, section 12), and the spread
+  across both levels 173.5 ps against 100 ps.
+* Flat timing across both levels misses setup by 30.6 ps and hold by
+  19.7 ps (top-to-lane CSR write data), and reads 32 SDC warnings because the
+  bound on the lane mux controls names lane pins, which are no endpoints in
+  the flat netlist.
 * Six mutants survive the bench at the two levels. Each is traced in
   Dahlonega-VSE Specification, section 15, as beyond any check that the
   specification supports. The bench does not check the length of each APB
   transfer.
 
-## Tools
 ## Tools
 
 The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, KLayout, Verilator,
