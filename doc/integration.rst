@@ -184,6 +184,16 @@ blocks nor clock-gated branches well.
    registers that drive its write data, and that data needs few hold buffers.
    The fail-log SRAM's buffer hangs one level above the nearest register
    leaf.
+5. On the routed top, the first session of the routed repair
+   (``flow/eco.tcl``, repair ``clock``) measures each leaf net's mean
+   register arrival on the extracted wires at SS and puts BUFx2 delay buffers
+   ahead of the leaves that arrive early against the mean of all core_clk
+   registers, one buffer for each 21 ps of the gap. The tree stage's
+   placement estimate reads the long branches late against the short ones
+   near the clock ports, so the ingest's port registers, which it had within
+   30 ps of the mean, arrived 93 ps early on the extraction of run r11. A
+   register that hangs on a mid-level net of the tree gets a buffer of its
+   own.
 
 The lane itself delays its core_clk registers to the registers behind its mux
 and stall gate. The limits on insertion delay and skew are given in
