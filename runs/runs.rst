@@ -24,4 +24,5 @@ r08    top        sign-off        -372      -4,948     -99.5   0         2      
 r09    lane       sign-off        +1.5      0          +4.7    0         0      2,940      SIGNOFF PASS after clock-path fix and ECO
 r10    top        sign-off        -118      -1,824     -103.9  0         0      4,229      SRAM clocked from a data net; rebuild needed
 r11    top        sign-off        -9.8      -9.8       -272.5  0         0      3,985      wider gap, early SRAMs; hold is shift SS
+r12    top        sign-off        -21.1     -514.7     -20.0   0         0      4,031      shift ECO; hold is shift FF, setup SRAM
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================

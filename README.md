@@ -25,18 +25,26 @@ whole run of the sign-off command gives SIGNOFF PASS (run r09), with setup
 +1.5 ps and hold +4.7 ps at the worst corners, DRC and LVS clean, and 0.26% IR
 drop. The lane was rebuilt with the current flow in run r11: its netlist and
 DEF are identical to r09's, and a whole sign-off run on it passed again.
+The lane uses none of the routed repairs added for the top since, but their
+file is an input of its routed repair stage, so make runs that stage again;
+the rerun with the flow of commit 0b787d2 gave the same database byte for
+byte, and the one with commit 18bba25 has not run.
 
 The top (`dvse_top`) was rebuilt from synthesis to GDS with every stage of the
 flow in run r11 (flow of commit 49b8120), after two floorplan and clock
 changes: the gap under the lane row is 17.52 um (global routing had detoured
 clock nets out of the 8.88 um gap), and each bank SRAM is clocked at its pin
 from its pair's read-gate net (some 10,700 hold buffers on the SRAM write data
-became 5,400). Of its sign-off run's checks, 19 pass; equivalence, the RTL
-comparison, the gate simulation, crossings, power, IR drop, the constraints
-check and the record failed only on their pending rows from r10, which had
-nothing left to fail and are removed; and three are open: slack, clocks and
-electrical. Every miss stands in `signoff/pending` with its figure. The RTL is
-frozen at commit 52cd439 (Dahlonega-VSE Specification, section 16).
+became 5,400). Run r12 (flow of commit 0b787d2) repeated its routed repair
+with shift hold sessions and a margin on the design step. Of r12's sign-off
+checks, 19 pass; equivalence, the RTL comparison, the gate simulation,
+crossings, power, IR drop, the constraints check and the record failed only
+on pending rows left from r10, which had nothing left to fail and are
+removed; and three are open: slack, clocks and electrical. Every miss stands
+in `signoff/pending` with its figure. A further repair of the top's clock
+leaves on the extracted wires (commit 18bba25) is built and in sign-off as
+run r13. The RTL is frozen at commit 52cd439 (Dahlonega-VSE Specification,
+section 16).
 
 The targets and the figures measured so far are listed below, each with the
 run that gave it.
@@ -58,19 +66,19 @@ run that gave it.
 | Lane clock latency, SS | informative | 312 ps | r09 |
 | Lane DRC and LVS | clean | clean | r09 |
 | Lane static IR drop | 1% | 0.26% | r09 |
-| Top sign-off | SIGNOFF PASS | not signed off: slack, clocks, electrical open | r11 |
-| Top setup, lockstep SS | 0 ps | -9.8 ps on 1 endpoint | r11 |
-| Top hold, lockstep FF / TT | 0 ps | -10.7 ps on 22 / -2.8 ps on 1 endpoint | r11 |
-| Top hold, shift SS | 0 ps | -272.5 ps on 81 endpoints, output hold -165.9 ps on 35 | r11 |
-| Top slew, SS | 320 ps | 363 ps on 12 pins | r11 |
-| Top port-register spread, SS / TT / FF | 44.4 ps | 93.3 / 70.8 / 58.8 ps | r11 |
-| Top clock slew, TT | 60 ps | 162 ps on 1 pin, 61 to 67 ps on 22 | r11 |
+| Top sign-off | SIGNOFF PASS | not signed off: slack, clocks, electrical open | r12 |
+| Top setup, lockstep SS | 0 ps | -21.1 ps on 41 endpoints (r11: -9.8 ps on 1) | r12 |
+| Top hold, lockstep FF / TT | 0 ps | -9.5 ps on 19 / -1.4 ps on 1 endpoint | r12 |
+| Top hold, shift FF | 0 ps | -20.0 ps on 46 endpoints, output hold -10.5 ps on 33 (r11: -272.5 ps at SS) | r12 |
+| Top slew, SS | 320 ps | 330 ps on 2 pins (r11: 363 ps on 12) | r12 |
+| Top port-register spread, SS / TT / FF | 44.4 ps | 93.1 / 70.4 / 58.6 ps | r12 |
+| Top clock slew, TT | 60 ps | 161 ps on 1 pin, over 60 ps on 26 more | r12 |
 | core_clk insertion across both levels, SS | 600 ps | 642.5 ps | r11, `scripts/flat_check.sh clocks` |
 | core_clk skew across both levels, SS | 100 ps | 173.5 ps | r11, `scripts/flat_check.sh clocks` |
 | Flat setup / hold across both levels, lockstep | 0 ps | -30.6 ps (SS) / -19.7 ps (FF) | r11, `scripts/flat_check.sh timing` |
-| Top DRC, LVS | clean | clean | r11 |
-| Top static IR drop | 2% | 0.86% | r11 |
-| Top power, workload | informative | 180.5 mW | r11 |
+| Top DRC, LVS | clean | clean | r11, r12 |
+| Top static IR drop | 2% | 0.86% | r11, r12 |
+| Top power, workload | informative | 180.5 mW | r11, r12 |
 | Top scan chains flushed | every chain | 8 chains, 5,572 flops | r11 netlist |
 | Lane scan chains flushed | every chain | 5 chains, 4,757 flops | r09 |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
@@ -78,19 +86,19 @@ run that gave it.
 
 The open items are these:
 
-* Top slack (r11): the shift hold misses, because scan_clk reaches the APB
-  registers some 350 ps before the core registers, on the functional paths
-  between the two and at the APB outputs; one setup path into the ingest's
-  gate enable (-9.8 ps) and 22 hold paths into the decoder slices (-10.7 ps
-  at FF), which the routed repair left at +5 ps before the last detailed
-  routing.
-* Top clocks (r11): the ingest's port registers arrive 93 ps before the mean
-  at SS on the extracted wires, though the tree stage had them within 30 ps
-  on its estimate; one register hangs on a mid-level tree net.
+* Top slack (r12): setup -21.1 ps on the select fan-out of
+  `u_decoder.row_second` into the write data of bank pairs 5 and 6, where
+  hold buffers sit ahead of the SRAM pins; 19 hold paths into the decoder
+  slices at FF (-9.5 ps) and shift hold at FF (-20.0 ps), which the routed
+  repair left at +5 ps before the last detailed routing.
+* Top clocks (r11, r12): the ingest's port registers arrive 93 ps before the
+  mean at SS on the extracted wires, though the tree stage had them within
+  30 ps on its estimate; one register hangs on a mid-level tree net. The
+  routed clock-leaf repair (run r13) addresses both.
 * core_clk insertion is 642.5 ps at SS against 600 ps, at bank pair 2's
   read-clock tree (Dahlonega-VSE Specification, section 12), and the spread
-  across both levels 173.5 ps against 100 ps.
-* Flat timing across both levels misses setup by 30.6 ps and hold by
+  across both levels 173.5 ps against 100 ps (r11).
+* Flat timing across both levels (r11) misses setup by 30.6 ps and hold by
   19.7 ps (top-to-lane CSR write data), and reads 32 SDC warnings because the
   bound on the lane mux controls names lane pins, which are no endpoints in
   the flat netlist.
