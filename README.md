@@ -12,7 +12,7 @@ top (`dvse_top`) that holds all 17 SRAMs. It runs in three modes on one layout:
 lockstep (lanes on core_clk), freerun (lanes on the board's pin_clk) and scan
 shift.
 
-![Routed top level, run r10](doc/images/dvse_top_routed.png)
+![Routed top level, run r13](doc/images/dvse_top_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering tests are in
@@ -26,25 +26,35 @@ whole run of the sign-off command gives SIGNOFF PASS (run r09), with setup
 drop. The lane was rebuilt with the current flow in run r11: its netlist and
 DEF are identical to r09's, and a whole sign-off run on it passed again.
 The lane uses none of the routed repairs added for the top since, but their
-file is an input of its routed repair stage, so make runs that stage again;
-the rerun with the flow of commit 0b787d2 gave the same database byte for
-byte, and the one with commit 18bba25 has not run.
+file is an input of its routed repair stage, so make ran that stage again
+with the flows of commits 0b787d2 and 18bba25; both gave the same database
+byte for byte.
 
-The top (`dvse_top`) was rebuilt from synthesis to GDS with every stage of the
-flow in run r11 (flow of commit 49b8120), after two floorplan and clock
-changes: the gap under the lane row is 17.52 um (global routing had detoured
-clock nets out of the 8.88 um gap), and each bank SRAM is clocked at its pin
-from its pair's read-gate net (some 10,700 hold buffers on the SRAM write data
-became 5,400). Run r12 (flow of commit 0b787d2) repeated its routed repair
-with shift hold sessions and a margin on the design step. Of r12's sign-off
-checks, 19 pass; equivalence, the RTL comparison, the gate simulation,
-crossings, power, IR drop, the constraints check and the record failed only
-on pending rows left from r10, which had nothing left to fail and are
-removed; and three are open: slack, clocks and electrical. Every miss stands
-in `signoff/pending` with its figure. A further repair of the top's clock
-leaves on the extracted wires (commit 18bba25) is built and in sign-off as
-run r13. The RTL is frozen at commit 52cd439 (Dahlonega-VSE Specification,
-section 16).
+The top (`dvse_top`) is routed to GDS and functionally correct, but not
+signed off. Its latest run, r13 (flow of commit 18bba25), passes 26 of the
+sign-off command's checks and leaves three open: slack (setup -38.3 ps on 46
+endpoints, hold -12.4 ps on 12 at FF and 33 in shift), clocks (clock slew
+64.1 ps against 60 at TT on 22 registers) and electrical (2 slews, worst
+331 ps against 320). Every miss stands in `signoff/pending` with its figure.
+The runs that got it there, each recorded in `runs/`:
+
+* r11 (flow of commit 49b8120) rebuilt the top from synthesis after two
+  changes: the gap under the lane row is 17.52 um (global routing had
+  detoured clock nets out of the 8.88 um gap, and the hold repair after it
+  did not converge), and each bank SRAM is clocked at its pin from its pair's
+  read-gate net (the SRAM write data took 5,400 hold buffers instead of some
+  10,700). Equivalence, the RTL comparison, gate simulation, power and IR
+  drop pass again.
+* r12 (flow of commit 0b787d2) added shift hold sessions and a margin on
+  the design step to the routed repair (ECO): shift hold -272.5 ps became
+  -20.0 ps.
+* r13 balances the top's clock leaves on the extracted wires in the ECO's
+  first session: the port-register spread (93 ps at SS, 44.4 allowed) now
+  passes at every corner, and the core_clk spread across both levels fell
+  from 173.5 to 122.2 ps at SS.
+
+The RTL is frozen at commit 52cd439 (Dahlonega-VSE Specification, section
+16).
 
 The targets and the figures measured so far are listed below, each with the
 run that gave it.
@@ -55,7 +65,7 @@ run that gave it.
 | Freerun throughput, rows per 1,000 pin_clk cycles | 1,000 | 1,000 | bench `test=freerun_throughput` |
 | Shortest lane_clk pulse over mux switches | 400 ps | 444 ps | `scripts/run_mux_sim.sh` |
 | All lanes stop and restart on the same edge | required | met | `scripts/run_mux_sim.sh`, every bench run |
-| Line and branch coverage | 90% | 100% / 100% | r09, r11 |
+| Line and branch coverage, lane / top | 90% | 100% / 100%, 99.5% / 99.3% | r09, r13 |
 | Lane cells (planned 24,000) | informative | 14,303 synthesized, 16,453 routed | r09 |
 | Top own cells (planned 17,000) | informative | 15,696 synthesized | r11 |
 | Lane starting utilization, aspect | 58%, 3:1 | 58.3%, 3.005:1 (40.608 x 122.040 um) | r02 |
@@ -66,19 +76,19 @@ run that gave it.
 | Lane clock latency, SS | informative | 312 ps | r09 |
 | Lane DRC and LVS | clean | clean | r09 |
 | Lane static IR drop | 1% | 0.26% | r09 |
-| Top sign-off | SIGNOFF PASS | not signed off: slack, clocks, electrical open | r12 |
-| Top setup, lockstep SS | 0 ps | -21.1 ps on 41 endpoints (r11: -9.8 ps on 1) | r12 |
-| Top hold, lockstep FF / TT | 0 ps | -9.5 ps on 19 / -1.4 ps on 1 endpoint | r12 |
-| Top hold, shift FF | 0 ps | -20.0 ps on 46 endpoints, output hold -10.5 ps on 33 (r11: -272.5 ps at SS) | r12 |
-| Top slew, SS | 320 ps | 330 ps on 2 pins (r11: 363 ps on 12) | r12 |
-| Top port-register spread, SS / TT / FF | 44.4 ps | 93.1 / 70.4 / 58.6 ps | r12 |
-| Top clock slew, TT | 60 ps | 161 ps on 1 pin, over 60 ps on 26 more | r12 |
-| core_clk insertion across both levels, SS | 600 ps | 642.5 ps | r11, `scripts/flat_check.sh clocks` |
-| core_clk skew across both levels, SS | 100 ps | 173.5 ps | r11, `scripts/flat_check.sh clocks` |
-| Flat setup / hold across both levels, lockstep | 0 ps | -30.6 ps (SS) / -19.7 ps (FF) | r11, `scripts/flat_check.sh timing` |
-| Top DRC, LVS | clean | clean | r11, r12 |
-| Top static IR drop | 2% | 0.86% | r11, r12 |
-| Top power, workload | informative | 180.5 mW | r11, r12 |
+| Top sign-off | SIGNOFF PASS | not signed off: 26 checks pass; slack, clocks, electrical open | r13 |
+| Top setup, lockstep SS | 0 ps | -38.3 ps on 46 endpoints (r11: -9.8 ps on 1) | r13 |
+| Top hold, lockstep FF / TT | 0 ps | -12.4 ps on 12 / -2.7 ps on 1 endpoint | r13 |
+| Top hold, shift FF | 0 ps | -12.4 ps on 33 endpoints, output hold -5.2 ps on 4 (r11: -272.5 ps at SS) | r13 |
+| Top slew, SS | 320 ps | 331 ps on 2 pins (r11: 363 ps on 12) | r13 |
+| Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 |
+| Top clock slew, TT | 60 ps | 64.1 ps on 22 pins (r12: 161 ps) | r13 |
+| core_clk insertion across both levels, SS | 600 ps | 642.5 ps | r13, `scripts/flat_check.sh clocks` |
+| core_clk skew across both levels, SS / FF | 100 ps | 122.2 / 80.7 ps (r11: 173.5 ps at SS) | r13, `scripts/flat_check.sh clocks` |
+| Flat setup / hold across both levels, lockstep | 0 ps | -38.3 ps (SS) / -12.4 ps (FF) | r13, `scripts/flat_check.sh timing` |
+| Top DRC, LVS | clean | clean | r11, r12, r13 |
+| Top static IR drop | 2% | 0.88% | r13 |
+| Top power, workload | informative | 180.6 mW | r13 |
 | Top scan chains flushed | every chain | 8 chains, 5,572 flops | r11 netlist |
 | Lane scan chains flushed | every chain | 5 chains, 4,757 flops | r09 |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
@@ -86,22 +96,24 @@ run that gave it.
 
 The open items are these:
 
-* Top slack (r12): setup -21.1 ps on the select fan-out of
-  `u_decoder.row_second` into the write data of bank pairs 5 and 6, where
-  hold buffers sit ahead of the SRAM pins; 19 hold paths into the decoder
-  slices at FF (-9.5 ps) and shift hold at FF (-20.0 ps), which the routed
-  repair left at +5 ps before the last detailed routing.
-* Top clocks (r11, r12): the ingest's port registers arrive 93 ps before the
-  mean at SS on the extracted wires, though the tree stage had them within
-  30 ps on its estimate; one register hangs on a mid-level tree net. The
-  routed clock-leaf repair (run r13) addresses both.
+* Top slack (r13): setup -38.3 ps on 46 endpoints: `row_valid`, which the
+  clock repair moved onto a buffer of its own for its clock slew, now
+  launches late into SRAM chip enables and clock-gate enables; the select
+  fan-out of `u_decoder.row_second` into the write data of bank pairs 5 and
+  6, where hold buffers sit ahead of the SRAM pins; and `s_axis_tvalid` into
+  the ingest's held gate. Hold at FF (-12.4 ps, 12 endpoints) and in shift
+  (33), which the routed repair left at +5 ps before the last detailed
+  routing. The repair does not check setup again after its hold sessions,
+  and the last detailed routing moves slack by 10 to 20 ps.
+* Top clock slew (r13): 22 registers at 60 to 64.1 ps against 60 ps at TT.
+* Top slew (r13): 2 placement-buffer outputs at 321 and 331 ps against 320.
 * core_clk insertion is 642.5 ps at SS against 600 ps, at bank pair 2's
   read-clock tree (Dahlonega-VSE Specification, section 12), and the spread
-  across both levels 173.5 ps against 100 ps (r11).
-* Flat timing across both levels (r11) misses setup by 30.6 ps and hold by
-  19.7 ps (top-to-lane CSR write data), and reads 32 SDC warnings because the
-  bound on the lane mux controls names lane pins, which are no endpoints in
-  the flat netlist.
+  across both levels 122.2 ps at SS against 100 ps (r13); in shift, scan_clk
+  spreads 370.6 ps, since the APB tree is some 350 ps shorter.
+* Flat timing across both levels (r13) reads the same setup and hold misses
+  as sign-off, and 32 SDC warnings, because the bound on the lane mux
+  controls names lane pins, which are no endpoints in the flat netlist.
 * Six mutants survive the bench at the two levels. Each is traced in
   Dahlonega-VSE Specification, section 15, as beyond any check that the
   specification supports. The bench does not check the length of each APB
