@@ -62,8 +62,8 @@ DR-10  high    At 52% over top cells and SRAMs only, the     Utilization as Open
                um wide fail-log SRAM.
 DR-11  medium  The top's M8 and M9 supply mesh lies outside  The top grid ends at M7 with supply pins on   scripts/check_floorplan.tcl
                its M1 to M7 layers.                          M7 straps over the whole die.                 for the supply layers. Top IR
-                                                                                                           drop within 2% is open, not
-                                                                                                           run yet.
+                                                                                                           drop within 2%: 0.88% in run
+                                                                                                           r13.
 DR-12  low     The clock chain with RVT cells gives about    LVT clock cells, 500 ps budget.               scripts/flat_check.sh clocks.
                530 ps of core_clk insertion against the 500                                                Open: the first top tree
                ps plan.                                                                                    reached about 785 ps at SS.
