@@ -96,18 +96,35 @@ ECO_SESSIONS := lockstep:slow:design+setup+hold lockstep:fast:hold freerun:fast:
 # 350 ps before the core registers, on the functional paths between them
 # and at the APB outputs (run r11). Its design repair leaves a margin, and
 # its clock leaves are balanced on the extracted wires first.
-TOP_ECO_SESSIONS := lockstep:slow:clock+design_margin+setup+hold lockstep:fast:hold lockstep:typical:hold \
-                    freerun:fast:hold shift:slow:hold shift:fast:hold lockstep:slow:route
+#
+# The top takes two rounds. Each round ends with the slow corner's design
+# and setup repair, since the hold sessions' buffers cost setup at SS, which
+# they do not see (run r13: -38.3 ps after +1.3 in the first session), and
+# a detailed routing of the whole level. The first round's hold sessions
+# keep 15 ps, since the last detailed routing took up to 17 ps of hold at
+# FF from what the estimates of the changed nets had read (run r13); the
+# second round starts from the extraction of the routed wires, changes few
+# nets, and keeps 10 ps.
+TOP_ECO_ROUND_1  := lockstep:slow:clock+design_margin+setup+hold lockstep:fast:hold15 lockstep:typical:hold15 \
+                    freerun:fast:hold15 shift:slow:hold15 shift:fast:hold15 lockstep:slow:design_margin+setup \
+                    lockstep:slow:route
+TOP_ECO_ROUND_2  := lockstep:slow:design_margin+setup lockstep:fast:hold10 lockstep:typical:hold10 \
+                    freerun:fast:hold10 shift:slow:hold10 shift:fast:hold10 lockstep:slow:setup \
+                    lockstep:slow:route
+TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
 
 
+# Each session's database and log carry its number, since a session may
+# come again in a later round.
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
-	from=6_route; for session in $(ECO_SESSIONS); do \
+	from=6_route; index=0; for session in $(ECO_SESSIONS); do \
+	  index=$$((index + 1)); \
 	  IFS=: read -r mode corner repairs <<< "$$session"; \
+	  name=6_eco_$$(printf %02d $$index)_$${mode}_$${corner}_$$repairs; \
 	  DESIGN=$* OUT_DIR=$(@D) MODE=$$mode CORNER=$$corner REPAIRS=$$repairs FROM=$$from \
-	    TO=6_eco_$${mode}_$${corner}_$$repairs $(OPENROAD) $(@D)/logs/6_eco_$${mode}_$${corner}_$$repairs.log \
-	    flow/eco.tcl; \
-	  from=6_eco_$${mode}_$${corner}_$$repairs; \
+	    TO=$$name $(OPENROAD) $(@D)/logs/$$name.log flow/eco.tcl || exit 1; \
+	  from=$$name; \
 	done; cp $(@D)/$$from.odb $@
 
 # ==============================================================================

@@ -115,6 +115,9 @@ set nets_before  [net_state]
 # register clocked from a net that also drives the tree's buffers gets a
 # buffer of its own, for its clock slew.
 set delay_steps {slow 21.0 typical 16.0 fast 12.0}
+# Sign-off limits clock slew at TT to 60 ps; the top's leaf nets read 5 to
+# 9% more at SS than at TT (run r13), and the split leaves a margin.
+set clock_split_slew {slow 55.0 typical 50.0 fast 45.0}
 
 proc core_clock_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -136,15 +139,18 @@ proc core_clock_arrival {pin} {
 }
 
 # Puts a buffer of the given cell ahead of a load pin (an odb ITerm), at the
-# load's place, by hand: insert_buffer legalizes the new cell at once, which
+# load's place or at the given one, by hand: insert_buffer legalizes the new cell at once, which
 # crashes here without the detailed placer's set-up. The load's held clock
 # cell is released for it and held again. Returns the buffer's input ITerm.
-proc buffer_ahead {iterm cell label} {
+proc buffer_ahead {iterm cell label {location {}}} {
   set block  [ord::get_db_block]
   set inst   [$iterm getInst]
   set net    [$iterm getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $label]
-  $buffer setLocation {*}[$inst getLocation]
+  if {$location eq ""} {
+    set location [$inst getLocation]
+  }
+  $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${label}_net]
   $output setSigType CLOCK
@@ -168,6 +174,8 @@ proc repair_clock_leaves {corner} {
   set groups {}
   set all    {}
   set loose  {}
+  set leaf_pins  {}
+  set leaf_slews {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {![regexp {^(SDF|DFF|ASYNC)} $cell] || [regexp {^DFFL} $cell]} {
@@ -207,16 +215,62 @@ proc repair_clock_leaves {corner} {
       continue
     }
     dict lappend groups [get_full_name $net] $arrival
+    dict lappend leaf_pins [get_full_name $net] $pin
+    set slew [get_property $pin slew_max]
+    if {![dict exists $leaf_slews [get_full_name $net]] || $slew > [dict get $leaf_slews [get_full_name $net]]} {
+      dict set leaf_slews [get_full_name $net] $slew
+    }
   }
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
   set step [dict get $::delay_steps $corner]
   puts [format "Clock leaves at %s: %d registers, mean %.1f ps, step %.1f ps" $corner [llength $all] $mean $step]
 
-  set buffers 0
-  set leaves  0
+  set counts {}
+  set leaf_means {}
   dict for {net_name arrivals} $groups {
     set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set count [expr {min($::clock_leaf_delay_limit, int(round(($mean - $leaf_mean) / $step)))}]
+    dict set counts $net_name [expr {min($::clock_leaf_delay_limit, int(round(($mean - $leaf_mean) / $step)))}]
+    dict set leaf_means $net_name $leaf_mean
+  }
+
+  # The delay that every leaf under a clock gate needs goes ahead of the
+  # gate, once: the gate's enable then meets setup against the later clock
+  # as well (run r13: 4 buffers ahead of each of the ingest's 14 held-clock
+  # leaves, and s_axis_tvalid missed setup at the held gate's enable).
+  set buffers 0
+  set gates   {}
+  dict for {net_name count} $counts {
+    set gate [clock_gate_of $net_name]
+    if {$gate ne ""} {
+      dict set gates $gate 1
+    }
+  }
+  foreach gate [dict keys $gates] {
+    lassign [gate_leaves $gate $counts] whole gate_nets
+    if {!$whole || ![llength $gate_nets]} {
+      puts "  $gate: not every sink is a balanced leaf, no delay at the gate"
+      continue
+    }
+    set shared [tcl::mathfunc::min {*}[lmap net_name $gate_nets {dict get $counts $net_name}]]
+    if {$shared < 1} {
+      continue
+    }
+    set load  [odb_iterm [get_pins $gate/CLK]]
+    set label [regsub -all {[^A-Za-z0-9_]} $gate _]_eco_gate_delay
+    for {set i 0} {$i < $shared} {incr i} {
+      set load [buffer_ahead $load $::clock_delay_buffer ${label}_$i]
+      incr buffers
+    }
+    foreach net_name $gate_nets {
+      dict set counts $net_name [expr {[dict get $counts $net_name] - $shared}]
+    }
+    puts [format "  %s: %d leaves, %d delay buffers ahead of the gate" $gate [llength $gate_nets] $shared]
+  }
+
+  set leaves  0
+  dict for {net_name count} $counts {
+    set leaf_mean [dict get $leaf_means $net_name]
+    set arrivals  [dict get $groups $net_name]
     if {$count < 1} {
       continue
     }
@@ -232,12 +286,134 @@ proc repair_clock_leaves {corner} {
     puts [format "  %s: %d registers at %.1f ps, %d delay buffers" $net_name [llength $arrivals] $leaf_mean $count]
     incr leaves
   }
+  # The loose register's buffer sits at the tree buffer that drives it, so
+  # that the long wire to the register hangs on the new buffer: placed at
+  # the register, it left that wire on the tree's net and launched row_valid
+  # 100 ps late into the SRAM enables (run r13).
   foreach pin $loose {
-    set label [regsub -all {[^A-Za-z0-9_]} [get_full_name [get_cells -of_objects $pin]] _]_eco_clock
-    buffer_ahead [odb_iterm $pin] $::clock_root_buffer $label
-    puts "  [get_full_name $pin]: own clock buffer"
+    set label  [regsub -all {[^A-Za-z0-9_]} [get_full_name [get_cells -of_objects $pin]] _]_eco_clock
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set place  [[[odb_iterm $driver] getInst] getLocation]
+    buffer_ahead [odb_iterm $pin] $::clock_root_buffer $label $place
+    puts "  [get_full_name $pin]: own clock buffer at its driver [get_full_name $driver]"
   }
-  puts "Clock leaves: $buffers delay buffers ahead of $leaves leaves, [llength $loose] registers buffered alone"
+
+  # Leaf nets whose registers' clock slew passes the split limit at this
+  # corner are split in two by place, the second half on a copy of the
+  # leaf buffer that hangs on the same input net (run r13: the registers
+  # of two leaves under one clock gate read 64 ps of slew at TT against 60).
+  set split_limit [dict get $::clock_split_slew $corner]
+  set splits 0
+  dict for {net_name slew} $leaf_slews {
+    if {$slew <= $split_limit} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    set cell   [get_cells -of_objects $driver]
+    if {![regexp {^BUF} [get_property $cell ref_name]]} {
+      puts [format "  %s: clock slew %.1f ps, driven by %s, not split" $net_name $slew [get_property $cell ref_name]]
+      continue
+    }
+    split_leaf $net_name [dict get $leaf_pins $net_name]
+    puts [format "  %s: clock slew %.1f ps, %d registers, split" $net_name $slew [llength [dict get $leaf_pins $net_name]]]
+    incr splits
+  }
+  puts "Clock leaves: $buffers delay buffers ahead of $leaves leaves, [llength $loose] registers buffered alone, $splits leaves split at $split_limit ps"
+}
+
+# The clock gate above a leaf net, through buffers only, or "".
+proc clock_gate_of {net_name} {
+  set net [get_nets $net_name]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set ref  [get_property $cell ref_name]
+    if {[string match ICG* $ref]} {
+      return [get_full_name $cell]
+    }
+    if {![regexp {^(BUF|HB)} $ref]} {
+      return ""
+    }
+    set net [get_nets -quiet -of_objects [get_pins [get_full_name $cell]/A]]
+    if {![llength $net]} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The leaf nets under a clock gate, and whether the gate drives nothing else
+# than those leaves, the buffers to them and the tree builder's dummy loads.
+proc gate_leaves {gate counts} {
+  set queue [list [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]]
+  set nets  {}
+  set whole 1
+  while {[llength $queue]} {
+    set net_name [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $counts $net_name]} {
+      lappend nets $net_name
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+        set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[llength $output] && [llength [get_pins -quiet -of_objects $output -filter "direction == input"]]} {
+          lappend queue [get_full_name $output]
+        }
+      } else {
+        set whole 0
+      }
+    }
+  }
+  return [list $whole $nets]
+}
+
+# Moves the half of the given register clock pins that lies farthest along
+# the longer side of their box onto a copy of the net's driving buffer,
+# placed amid them, whose input joins the driver's input net.
+proc split_leaf {net_name pins} {
+  set block  [ord::get_db_block]
+  set driver [odb_iterm [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]]
+  set source [$driver getInst]
+  set iterms [lmap pin $pins {odb_iterm $pin}]
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+    list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+  }]]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $moved {
+    lassign [[[lindex $entry 0] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set label  [regsub -all {[^A-Za-z0-9_]} [$source getName] _]_eco_split
+  set buffer [odb::dbInst_create $block [$source getMaster] $label]
+  $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${label}_net]
+  $output setSigType CLOCK
+  foreach entry $moved {
+    set iterm [lindex $entry 0]
+    set inst  [$iterm getInst]
+    set held  [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    $inst setDoNotTouch $held
+  }
+  [$buffer findITerm A] connect [[$source findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $buffer setDoNotTouch 1
 }
 
 # ----------------------------------------------------------------------------
@@ -274,11 +450,15 @@ foreach repair $repairs {
       estimate_parasitics -global_routing
       read_spef $spef
     }
-    {^setup$} {
-      repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+    {^setup([0-9]+)?$} {
+      # setupN keeps N ps of setup, plain setup the level's margin.
+      set margin [expr {[lindex $match 1] ne "" ? [lindex $match 1] : $eco_setup_margin}]
+      repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffer_removal -verbose
     }
-    {^hold$} {
-      repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
+    {^hold([0-9]+)?$} {
+      # holdN keeps N ps of hold, plain hold the level's margin.
+      set margin [expr {[lindex $match 1] ne "" ? [lindex $match 1] : $eco_hold_margin}]
+      repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent \
         -skip_buffer_removal -verbose
     }
     default {

@@ -208,8 +208,15 @@ trace remove execution create_generated_clock leave add_lane_clock
 rename set_disable_timing ""
 rename sdc_set_disable_timing set_disable_timing
 
+# Two kinds of warning are expected: the lane view's cell, which does not
+# exist flat, and the top's bound on the lane mux controls, which names the
+# lanes' clock_select and clock_force pins as endpoints; flat, they are
+# hierarchical pins, and the lane exceptions below bound every path through
+# them by the same period instead.
 set sdc_warnings [regexp -all -inline -line {^Warning.*$} $sdc_messages]
 set unexpected [lsearch -all -inline -not -regexp $sdc_warnings {cell '(\*/)?dvse_lane' not found}]
+set unexpected [lsearch -all -inline -not -regexp $unexpected \
+  {^Warning 1551: \S+ line \d+, 'u_lane_\d+/clock_(select|force)' is not a valid endpoint\.$}]
 item [expr {!$sdc_error && ![llength $unexpected]}] sdc/$label \
   [expr {$sdc_error ? "error: $sdc_message" : "[llength $unexpected] unexpected warnings"}]
 foreach line [lrange $unexpected 0 4] { note $line }
