@@ -191,9 +191,22 @@ blocks nor clock-gated branches well.
    registers, one buffer for each 21 ps of the gap. The tree stage's
    placement estimate reads the long branches late against the short ones
    near the clock ports, so the ingest's port registers, which it had within
-   30 ps of the mean, arrived 93 ps early on the extraction of run r11. A
-   register that hangs on a mid-level net of the tree gets a buffer of its
-   own.
+   30 ps of the mean, arrived 93 ps early on the extraction of run r11.
+   The delay that every leaf under one clock gate needs goes ahead of the
+   gate, once, so that the gate's enable meets setup against the later gate
+   clock; only the rest goes ahead of the leaves. A register that hangs on a
+   mid-level net of the tree gets a buffer of its own, placed at the tree
+   buffer that drives it, and a leaf net whose registers read more than
+   55 ps of clock slew at SS is split in two by place, the second half on a
+   copy of its buffer.
+
+The routed repair then runs in two rounds, each of hold sessions (lockstep
+at FF and TT, freerun at FF, shift at SS and FF), a design and setup
+session at SS after them (the hold
+buffers cost setup at SS, which a session at FF does not see), and a
+detailed routing of the whole top (``TOP_ECO_SESSIONS`` in
+``flow/backend.mk``). The first round keeps 15 ps of hold, the second,
+which starts from the extraction of the routed wires, 10 ps.
 
 The lane itself delays its core_clk registers to the registers behind its mux
 and stall gate. The limits on insertion delay and skew are given in

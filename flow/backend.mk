@@ -116,14 +116,26 @@ $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS :=
 
 
 # Each session's database and log carry its number, since a session may
-# come again in a later round.
+# come again in a later round. A session whose key (the stage's inputs but
+# the session list, the content of the database it starts from, its number,
+# repairs and thread count) matches the one kept with its database is not
+# run again, so that a round added at the end runs alone.
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
+	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e '^threads' $<); \
 	from=6_route; index=0; for session in $(ECO_SESSIONS); do \
 	  index=$$((index + 1)); \
 	  IFS=: read -r mode corner repairs <<< "$$session"; \
 	  name=6_eco_$$(printf %02d $$index)_$${mode}_$${corner}_$$repairs; \
-	  DESIGN=$* OUT_DIR=$(@D) MODE=$$mode CORNER=$$corner REPAIRS=$$repairs FROM=$$from \
-	    TO=$$name $(OPENROAD) $(@D)/logs/$$name.log flow/eco.tcl || exit 1; \
+	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s\n' "$$base" \
+	    "$$(sha256sum < $(@D)/$$from.odb | cut -d ' ' -f 1)" $$index "$$session" $(THREADS)); \
+	  if [ -f $(@D)/$$name.odb ] && [ "$$(cat $(@D)/$$name.key 2>/dev/null)" = "$$key" ]; then \
+	    echo "ECO session $$name: inputs unchanged, database kept"; \
+	  else \
+	    rm -f $(@D)/$$name.key; \
+	    DESIGN=$* OUT_DIR=$(@D) MODE=$$mode CORNER=$$corner REPAIRS=$$repairs FROM=$$from \
+	      TO=$$name $(OPENROAD) $(@D)/logs/$$name.log flow/eco.tcl || exit 1; \
+	    printf '%s\n' "$$key" > $(@D)/$$name.key; \
+	  fi; \
 	  from=$$name; \
 	done; cp $(@D)/$$from.odb $@
 

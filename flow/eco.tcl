@@ -514,6 +514,11 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO $mode $corner: [dict size $changed_insts] new or resized cells, [llength $rerouted] nets to route again"
-global_route -end_incremental
+# The incremental global route cannot move the nets it does not route, so
+# a few new nets next to the SRAM pins may leave an edge over its capacity
+# (run r14, second round: 12 nets, an overflow of 2 on M2). The detailed
+# routing of the last session clears it; it fails on unrouted nets, and
+# sign-off checks the routed level's DRC.
+global_route -end_incremental -allow_congestion
 
 save_checkpoint $::env(TO).odb
