@@ -26,7 +26,7 @@ $(BUILD)/%/.detail_route.hash: FORCE $(BUILD)/%/6_1_global_route.odb flow/detail
 	$(stamp)
 
 # The sessions are part of the stage's inputs.
-$(BUILD)/%/.eco.hash: private STAMP_EXTRA = , eco sessions $(ECO_SESSIONS)
+$(BUILD)/%/.eco.hash: private STAMP_EXTRA = , eco sessions $(ECO_SESSIONS), guide copies $(ECO_GUIDE_COPIES)
 $(BUILD)/%/.eco.hash: FORCE $(BUILD)/%/6_route.odb flow/eco.tcl $(BACKEND_COMMON)
 	$(stamp)
 
@@ -114,11 +114,18 @@ TOP_ECO_ROUND_2  := lockstep:slow:design_margin+setup lockstep:fast:hold10 locks
 TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
 
+# The incremental global route saves the guides it loaded again, so the
+# copies double with each session; the top's sixteen sessions remove them
+# (flow/eco.tcl). The lane keeps them, since its signed-off result was
+# routed with them.
+ECO_GUIDE_COPIES := keep
+$(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_GUIDE_COPIES := remove
+
 
 # Each session's database and log carry its number, since a session may
 # come again in a later round. A session whose key (the stage's inputs but
 # the session list, the content of the database it starts from, its number,
-# repairs and thread count) matches the one kept with its database is not
+# repairs, thread count and guide setting) matches the one kept with its database is not
 # run again, so that a round added at the end runs alone.
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
 	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e '^threads' $<); \
@@ -126,14 +133,14 @@ $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
 	  index=$$((index + 1)); \
 	  IFS=: read -r mode corner repairs <<< "$$session"; \
 	  name=6_eco_$$(printf %02d $$index)_$${mode}_$${corner}_$$repairs; \
-	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s\n' "$$base" \
-	    "$$(sha256sum < $(@D)/$$from.odb | cut -d ' ' -f 1)" $$index "$$session" $(THREADS)); \
+	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s guide copies %s\n' "$$base" \
+	    "$$(sha256sum < $(@D)/$$from.odb | cut -d ' ' -f 1)" $$index "$$session" $(THREADS) $(ECO_GUIDE_COPIES)); \
 	  if [ -f $(@D)/$$name.odb ] && [ "$$(cat $(@D)/$$name.key 2>/dev/null)" = "$$key" ]; then \
 	    echo "ECO session $$name: inputs unchanged, database kept"; \
 	  else \
 	    rm -f $(@D)/$$name.key; \
 	    DESIGN=$* OUT_DIR=$(@D) MODE=$$mode CORNER=$$corner REPAIRS=$$repairs FROM=$$from \
-	      TO=$$name $(OPENROAD) $(@D)/logs/$$name.log flow/eco.tcl || exit 1; \
+	      ECO_GUIDE_COPIES=$(ECO_GUIDE_COPIES) TO=$$name $(OPENROAD) $(@D)/logs/$$name.log flow/eco.tcl || exit 1; \
 	    printf '%s\n' "$$key" > $(@D)/$$name.key; \
 	  fi; \
 	  from=$$name; \

@@ -18,6 +18,37 @@ set session_corner $corner
 load_checkpoint $::env(FROM).odb $corner
 set block [ord::get_db_block]
 
+# The incremental global route saves every net's guides again on top of
+# those it loaded, so each session doubled the guides of the nets that had
+# any twice, and a database grew from 0.3 to 6.4 million guides in nine
+# sessions; the second round's detailed routing of run r14 read 196 million
+# and ran out of memory. Exact copies are removed on loading and before
+# saving where the level's sessions ask for it (ECO_GUIDE_COPIES=remove,
+# the top): the lane's result is signed off with its copies in place, and
+# removing them changes what the incremental global route reads.
+proc remove_duplicate_guides {} {
+  if {![info exists ::env(ECO_GUIDE_COPIES)] || $::env(ECO_GUIDE_COPIES) ne "remove"} {
+    return
+  }
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set seen {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set key [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                 [$guide isJumper] [$guide isConnectedToTerm]]
+      if {[dict exists $seen $key]} {
+        odb::dbGuide_destroy $guide
+        incr removed
+      } else {
+        dict set seen $key 1
+      }
+    }
+  }
+  puts "Guides: $removed copies removed"
+}
+remove_duplicate_guides
+
 # ----------------------------------------------------------------------------
 # Detailed routing of the repaired level
 # ----------------------------------------------------------------------------
@@ -516,9 +547,11 @@ foreach net [$block getNets] {
 puts "ECO $mode $corner: [dict size $changed_insts] new or resized cells, [llength $rerouted] nets to route again"
 # The incremental global route cannot move the nets it does not route, so
 # a few new nets next to the SRAM pins may leave an edge over its capacity
-# (run r14, second round: 12 nets, an overflow of 2 on M2). The detailed
+# (run r14, second round: 12 nets, an overflow of 2 on M2, read with the
+# copied guides above still in place). The detailed
 # routing of the last session clears it; it fails on unrouted nets, and
 # sign-off checks the routed level's DRC.
 global_route -end_incremental -allow_congestion
+remove_duplicate_guides
 
 save_checkpoint $::env(TO).odb
