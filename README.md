@@ -12,7 +12,7 @@ top (`dvse_top`) that holds all 17 SRAMs. It runs in three modes on one layout:
 lockstep (lanes on core_clk), freerun (lanes on the board's pin_clk) and scan
 shift.
 
-![Routed top level, run r13](doc/images/dvse_top_routed.png)
+![Routed top level, run r14](doc/images/dvse_top_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering tests are in
@@ -26,16 +26,18 @@ whole run of the sign-off command gives SIGNOFF PASS (run r09), with setup
 drop. The lane was rebuilt with the current flow in run r11: its netlist and
 DEF are identical to r09's, and a whole sign-off run on it passed again.
 The lane uses none of the routed repairs added for the top since, but their
-file is an input of its routed repair stage, so make ran that stage again
-with the flows of commits 0b787d2 and 18bba25; both gave the same database
-byte for byte.
+files are inputs of its routed repair stage, so make ran that stage again
+with the flows of commits 0b787d2, 18bba25, 0e0cc7e, 6d1a6fe and f0de1ba;
+each gave the same database byte for byte.
 
 The top (`dvse_top`) is routed to GDS and functionally correct, but not
-signed off. Its latest run, r13 (flow of commit 18bba25), passes 26 of the
-sign-off command's checks and leaves three open: slack (setup -38.3 ps on 46
-endpoints, hold -12.4 ps on 12 at FF and 33 in shift), clocks (clock slew
-64.1 ps against 60 at TT on 22 registers) and electrical (2 slews, worst
-331 ps against 320). Every miss stands in `signoff/pending` with its figure.
+signed off. Its latest run, r14 (flow of commit f0de1ba), misses one item
+of the sign-off command's checks: output hold in shift at FF, -0.18 ps at
+the `irq` output. Every other item passes in all three modes and corners
+(setup +2.1 ps at SS, hold +1.4 ps at FF), as do the clock slew and the
+electrical limits; the command still reports FAIL on clocks and electrical
+because their pending rows of r13 had nothing left to cover, and those rows
+are now removed. Every miss stands in `signoff/pending` with its figure.
 The runs that got it there, each recorded in `runs/`:
 
 * r11 (flow of commit 49b8120) rebuilt the top from synthesis after two
@@ -52,6 +54,13 @@ The runs that got it there, each recorded in `runs/`:
   first session: the port-register spread (93 ps at SS, 44.4 allowed) now
   passes at every corner, and the core_clk spread across both levels fell
   from 173.5 to 122.2 ps at SS.
+* r14 runs the routed repair in two rounds, each of hold sessions, a setup
+  session at SS after them and a detailed routing of the whole top, puts
+  the clock repair's delay ahead of the clock gates rather than their
+  leaves, splits the leaf nets with high clock slew, and removes the route
+  guides that each session had copied (the copies doubled per session and
+  the 16th session ran out of memory): setup went from -38.3 to +2.1 ps and
+  hold at FF from -12.4 to +1.4 ps.
 
 The RTL is frozen at commit 52cd439 (Dahlonega-VSE Specification, section
 16).
@@ -76,19 +85,19 @@ run that gave it.
 | Lane clock latency, SS | informative | 312 ps | r09 |
 | Lane DRC and LVS | clean | clean | r09 |
 | Lane static IR drop | 1% | 0.26% | r09 |
-| Top sign-off | SIGNOFF PASS | not signed off: 26 checks pass; slack, clocks, electrical open | r13 |
-| Top setup, lockstep SS | 0 ps | -38.3 ps on 46 endpoints (r11: -9.8 ps on 1) | r13 |
-| Top hold, lockstep FF / TT | 0 ps | -12.4 ps on 12 / -2.7 ps on 1 endpoint | r13 |
-| Top hold, shift FF | 0 ps | -12.4 ps on 33 endpoints, output hold -5.2 ps on 4 (r11: -272.5 ps at SS) | r13 |
-| Top slew, SS | 320 ps | 331 ps on 2 pins (r11: 363 ps on 12) | r13 |
-| Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 |
-| Top clock slew, TT | 60 ps | 64.1 ps on 22 pins (r12: 161 ps) | r13 |
-| core_clk insertion across both levels, SS | 600 ps | 642.5 ps | r13, `scripts/flat_check.sh clocks` |
-| core_clk skew across both levels, SS / FF | 100 ps | 122.2 / 80.7 ps (r11: 173.5 ps at SS) | r13, `scripts/flat_check.sh clocks` |
-| Flat setup / hold across both levels, lockstep | 0 ps | -38.3 ps (SS) / -12.4 ps (FF) | r13, `scripts/flat_check.sh timing` |
-| Top DRC, LVS | clean | clean | r11, r12, r13 |
-| Top static IR drop | 2% | 0.88% | r13 |
-| Top power, workload | informative | 180.6 mW | r13 |
+| Top sign-off | SIGNOFF PASS | not signed off: one item open (output hold at `irq` in shift, FF); clocks and electrical fail only on stale pending rows, now removed | r14 |
+| Top setup, lockstep SS | 0 ps | +2.1 ps (r13: -38.3 ps on 46 endpoints) | r14 |
+| Top hold, lockstep FF / TT | 0 ps | +1.4 / +7.4 ps (r13: -12.4 / -2.7 ps) | r14 |
+| Top hold, shift FF | 0 ps | +1.4 ps; output hold -0.18 ps on 1 (`irq`) (r13: -12.4 ps on 33, output hold -5.2 ps on 4) | r14 |
+| Top slew, SS | 320 ps | met (r13: 331 ps on 2 pins) | r14 |
+| Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13, r14 |
+| Top clock slew, TT | 60 ps | met (r13: 64.1 ps on 22 pins) | r14 |
+| core_clk insertion across both levels, SS | 600 ps | 642.5 ps | r13, r14, `scripts/flat_check.sh clocks` |
+| core_clk skew across both levels, SS / FF | 100 ps | 122.9 / 75.4 ps (r11: 173.5 ps at SS) | r14, `scripts/flat_check.sh clocks` |
+| Flat setup / hold across both levels, lockstep | 0 ps | -13.1 ps (SS) / -1.5 ps (FF) | r14, `scripts/flat_check.sh timing` |
+| Top DRC, LVS | clean | clean | r11 to r14 |
+| Top static IR drop | 2% | 0.98% | r14 |
+| Top power, workload | informative | 180.7 mW | r14 |
 | Top scan chains flushed | every chain | 8 chains, 5,572 flops | r11 netlist |
 | Lane scan chains flushed | every chain | 5 chains, 4,757 flops | r09 |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
@@ -96,24 +105,32 @@ run that gave it.
 
 The open items are these:
 
-* Top slack (r13): setup -38.3 ps on 46 endpoints: `row_valid`, which the
-  clock repair moved onto a buffer of its own for its clock slew, now
-  launches late into SRAM chip enables and clock-gate enables; the select
-  fan-out of `u_decoder.row_second` into the write data of bank pairs 5 and
-  6, where hold buffers sit ahead of the SRAM pins; and `s_axis_tvalid` into
-  the ingest's held gate. Hold at FF (-12.4 ps, 12 endpoints) and in shift
-  (33), which the routed repair left at +5 ps before the last detailed
-  routing. The repair does not check setup again after its hold sessions,
-  and the last detailed routing moves slack by 10 to 20 ps.
-* Top clock slew (r13): 22 registers at 60 to 64.1 ps against 60 ps at TT.
-* Top slew (r13): 2 placement-buffer outputs at 321 and 331 ps against 320.
+* Top slack (r14): output hold in shift at FF, -0.18 ps at `irq`, which is
+  driven from the APB core synchronizer; scan_clk reaches it some 350 ps
+  before the core registers, whose mean the output budget counts from. The
+  routed repair's own extraction read the path at +11.3 ps, so its 10 ps
+  margin left it alone. A third repair round for it (shift hold at FF with
+  15 ps, then setup at SS and a detailed routing) is written but has no
+  sign-off run yet.
+* Setup at SS (+2.1 ps) and hold at FF (+1.4 ps) pass with little to spare,
+  and sign-off's extraction reads setup some 6 ps worse than the routed
+  repair's own (r14).
 * core_clk insertion is 642.5 ps at SS against 600 ps, at bank pair 2's
   read-clock tree (Dahlonega-VSE Specification, section 12), and the spread
-  across both levels 122.2 ps at SS against 100 ps (r13); in shift, scan_clk
-  spreads 370.6 ps, since the APB tree is some 350 ps shorter.
-* Flat timing across both levels (r13) reads the same setup and hold misses
-  as sign-off, and 32 SDC warnings, because the bound on the lane mux
-  controls names lane pins, which are no endpoints in the flat netlist.
+  across both levels 122.9 ps at SS against 100 ps (r14), between the SRAM
+  clock pins (480 ps) and the bank pairs' read-clock registers (603 ps); in
+  shift, scan_clk spreads 369.9 ps, since the APB tree is some 350 ps
+  shorter.
+* Flat timing across both levels (r14): setup -13.1 ps at SS on the
+  AXI4-Stream inputs, which sign-off reads at +2.1 ps, because the register
+  at the mean core_clk arrival that the port budget counts from is chosen
+  flat among the lanes' registers too, some 17 ps later than the top's;
+  hold -1.5 ps at FF from `cfg_wdata` into the lanes' CSR across the lane
+  boundary; in shift at FF -16.4 ps at `irq` and -10.0 ps from `scan_in`
+  into the lanes' CSR read data.
+* The lane's routed repair keeps the route guides that each of its four
+  sessions copies; its signed-off result was routed with them, and removing
+  them would change what the incremental global route reads.
 * Six mutants survive the bench at the two levels. Each is traced in
   Dahlonega-VSE Specification, section 15, as beyond any check that the
   specification supports. The bench does not check the length of each APB
