@@ -111,7 +111,11 @@ TOP_ECO_ROUND_1  := lockstep:slow:clock+design_margin+setup+hold lockstep:fast:h
 TOP_ECO_ROUND_2  := lockstep:slow:design_margin+setup lockstep:fast:hold10 lockstep:typical:hold10 \
                     freerun:fast:hold10 shift:slow:hold10 shift:fast:hold10 lockstep:slow:setup \
                     lockstep:slow:route
-TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2)
+# A third round repairs what sign-off still read after the second round's
+# routing (run r14: output hold in shift at FF, -0.18 ps at irq), with the
+# first round's margin.
+TOP_ECO_ROUND_3  := shift:fast:hold15 lockstep:slow:setup lockstep:slow:route
+TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2) $(TOP_ECO_ROUND_3)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
 
 # The incremental global route saves the guides it loaded again, so the
