@@ -206,7 +206,12 @@ session at SS after them (the hold
 buffers cost setup at SS, which a session at FF does not see), and a
 detailed routing of the whole top (``TOP_ECO_SESSIONS`` in
 ``flow/backend.mk``). The first round keeps 15 ps of hold, the second,
-which starts from the extraction of the routed wires, 10 ps.
+which starts from the extraction of the routed wires, 10 ps. A third round
+repairs hold in shift at FF with 15 ps, since sign-off read the ``irq``
+output path some 11 ps worse than the repair's own extraction (run r14),
+then setup at SS, and routes again. Each session is kept while its inputs
+are unchanged, so a round added at the end runs alone, and the top's
+sessions remove the route guides that the incremental global route copies.
 
 The lane itself delays its core_clk registers to the registers behind its mux
 and stall gate. The limits on insertion delay and skew are given in

@@ -27,4 +27,5 @@ r11    top        sign-off        -9.8      -9.8       -272.5  0         0      
 r12    top        sign-off        -21.1     -514.7     -20.0   0         0      4,031      shift ECO; hold is shift FF, setup SRAM
 r13    top        sign-off        -38.3     -518.3     -12.4   0         0      4,030      routed clock leaves; ports met; 26 pass
 r14    top        sign-off        +2.1      0          -0.2    0         0      4,269      two ECO rounds; only irq shift hold open
+r15    top        sign-off        +5.9      0          +3.2    0         0      4,297      third ECO round; SIGNOFF PASS
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================

@@ -12,7 +12,7 @@ top (`dvse_top`) that holds all 17 SRAMs. It runs in three modes on one layout:
 lockstep (lanes on core_clk), freerun (lanes on the board's pin_clk) and scan
 shift.
 
-![Routed top level, run r14](doc/images/dvse_top_routed.png)
+![Routed top level, run r15](doc/images/dvse_top_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering tests are in
@@ -20,24 +20,27 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The design is **not signed off**. The lane (`dvse_lane`) is signed off: its
-whole run of the sign-off command gives SIGNOFF PASS (run r09), with setup
-+1.5 ps and hold +4.7 ps at the worst corners, DRC and LVS clean, and 0.26% IR
-drop. The lane was rebuilt with the current flow in run r11: its netlist and
+Both levels are signed off by the sign-off command. The lane (`dvse_lane`):
+its whole run of the sign-off command gives SIGNOFF PASS (run r09), with
+setup +1.5 ps and hold +4.7 ps at the worst corners, DRC and LVS clean, and
+0.26% IR drop. The top (`dvse_top`): SIGNOFF PASS in run r15 (flow of
+commit 7cda937), 29 checks passed and none open, with setup +5.9 ps at SS
+and hold +3.2 ps at FF at the worst, DRC and LVS clean and 0.98% IR drop.
+The project's own checks across both levels are not all met: flat timing,
+and core_clk insertion and skew across the hierarchy, miss (open items
+below), so the block is not yet complete against the specification.
+The lane was rebuilt with the current flow in run r11: its netlist and
 DEF are identical to r09's, and a whole sign-off run on it passed again.
 The lane uses none of the routed repairs added for the top since, but their
 files are inputs of its routed repair stage, so make ran that stage again
 with the flows of commits 0b787d2, 18bba25, 0e0cc7e, 6d1a6fe and f0de1ba;
 each gave the same database byte for byte.
 
-The top (`dvse_top`) is routed to GDS and functionally correct, but not
-signed off. Its latest run, r14 (flow of commit f0de1ba), misses one item
-of the sign-off command's checks: output hold in shift at FF, -0.18 ps at
-the `irq` output. Every other item passes in all three modes and corners
-(setup +2.1 ps at SS, hold +1.4 ps at FF), as do the clock slew and the
-electrical limits; the command still reports FAIL on clocks and electrical
-because their pending rows of r13 had nothing left to cover, and those rows
-are now removed. Every miss stands in `signoff/pending` with its figure.
+The top's first sign-off run of r15 read every item as passing and still
+failed, because `signoff/pending` held r14's slack row with nothing left to
+cover; the row was removed and the command run again on the same database
+(`--out build/signoff_b/dvse_top`), which gave SIGNOFF PASS.
+`signoff/pending` now lists only the project's own checks that miss.
 The runs that got it there, each recorded in `runs/`:
 
 * r11 (flow of commit 49b8120) rebuilt the top from synthesis after two
@@ -61,6 +64,8 @@ The runs that got it there, each recorded in `runs/`:
   guides that each session had copied (the copies doubled per session and
   the 16th session ran out of memory): setup went from -38.3 to +2.1 ps and
   hold at FF from -12.4 to +1.4 ps.
+* r15 (flow of commit 7cda937) adds a third round for the one item r14
+  missed, output hold in shift at FF at `irq` (-0.18 ps): SIGNOFF PASS.
 
 The RTL is frozen at commit 52cd439 (Dahlonega-VSE Specification, section
 16).
@@ -74,7 +79,7 @@ run that gave it.
 | Freerun throughput, rows per 1,000 pin_clk cycles | 1,000 | 1,000 | bench `test=freerun_throughput` |
 | Shortest lane_clk pulse over mux switches | 400 ps | 444 ps | `scripts/run_mux_sim.sh` |
 | All lanes stop and restart on the same edge | required | met | `scripts/run_mux_sim.sh`, every bench run |
-| Line and branch coverage, lane / top | 90% | 100% / 100%, 99.5% / 99.3% | r09, r13 |
+| Line and branch coverage, lane / top | 90% | 100% / 100%, 99.5% / 99.3% | r09, r15 |
 | Lane cells (planned 24,000) | informative | 14,303 synthesized, 16,453 routed | r09 |
 | Top own cells (planned 17,000) | informative | 15,696 synthesized | r11 |
 | Lane starting utilization, aspect | 58%, 3:1 | 58.3%, 3.005:1 (40.608 x 122.040 um) | r02 |
@@ -85,19 +90,19 @@ run that gave it.
 | Lane clock latency, SS | informative | 312 ps | r09 |
 | Lane DRC and LVS | clean | clean | r09 |
 | Lane static IR drop | 1% | 0.26% | r09 |
-| Top sign-off | SIGNOFF PASS | not signed off: one item open (output hold at `irq` in shift, FF); clocks and electrical fail only on stale pending rows, now removed | r14 |
-| Top setup, lockstep SS | 0 ps | +2.1 ps (r13: -38.3 ps on 46 endpoints) | r14 |
-| Top hold, lockstep FF / TT | 0 ps | +1.4 / +7.4 ps (r13: -12.4 / -2.7 ps) | r14 |
-| Top hold, shift FF | 0 ps | +1.4 ps; output hold -0.18 ps on 1 (`irq`) (r13: -12.4 ps on 33, output hold -5.2 ps on 4) | r14 |
-| Top slew, SS | 320 ps | met (r13: 331 ps on 2 pins) | r14 |
-| Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13, r14 |
-| Top clock slew, TT | 60 ps | met (r13: 64.1 ps on 22 pins) | r14 |
-| core_clk insertion across both levels, SS | 600 ps | 642.5 ps | r13, r14, `scripts/flat_check.sh clocks` |
-| core_clk skew across both levels, SS / FF | 100 ps | 122.9 / 75.4 ps (r11: 173.5 ps at SS) | r14, `scripts/flat_check.sh clocks` |
-| Flat setup / hold across both levels, lockstep | 0 ps | -13.1 ps (SS) / -1.5 ps (FF) | r14, `scripts/flat_check.sh timing` |
-| Top DRC, LVS | clean | clean | r11 to r14 |
-| Top static IR drop | 2% | 0.98% | r14 |
-| Top power, workload | informative | 180.7 mW | r14 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks (r14: one item open) | r15 |
+| Top setup, lockstep SS | 0 ps | +5.9 ps (r13: -38.3 ps on 46 endpoints) | r15 |
+| Top hold, lockstep FF / TT | 0 ps | +3.3 / +14.0 ps (r13: -12.4 / -2.7 ps) | r15 |
+| Top hold, shift FF | 0 ps | +3.2 ps, outputs met (r14: output hold -0.18 ps at `irq`) | r15 |
+| Top slew, SS | 320 ps | met (r13: 331 ps on 2 pins) | r14, r15 |
+| Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 to r15 |
+| Top clock slew, TT | 60 ps | met (r13: 64.1 ps on 22 pins) | r14, r15 |
+| core_clk insertion across both levels, SS | 600 ps | 641.3 ps | r15, `scripts/flat_check.sh clocks` |
+| core_clk skew across both levels, SS / FF | 100 ps | 121.3 / 75.8 ps (r11: 173.5 ps at SS) | r15, `scripts/flat_check.sh clocks` |
+| Flat setup / hold across both levels, lockstep | 0 ps | -9.5 ps (SS) / -2.2 ps (FF) | r15, `scripts/flat_check.sh timing` |
+| Top DRC, LVS | clean | clean | r11 to r15 |
+| Top static IR drop | 2% | 0.98% | r15 |
+| Top power, workload | informative | 180.7 mW | r15 |
 | Top scan chains flushed | every chain | 8 chains, 5,572 flops | r11 netlist |
 | Lane scan chains flushed | every chain | 5 chains, 4,757 flops | r09 |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
@@ -105,29 +110,24 @@ run that gave it.
 
 The open items are these:
 
-* Top slack (r14): output hold in shift at FF, -0.18 ps at `irq`, which is
-  driven from the APB core synchronizer; scan_clk reaches it some 350 ps
-  before the core registers, whose mean the output budget counts from. The
-  routed repair's own extraction read the path at +11.3 ps, so its 10 ps
-  margin left it alone. A third repair round for it (shift hold at FF with
-  15 ps, then setup at SS and a detailed routing) is written but has no
-  sign-off run yet.
-* Setup at SS (+2.1 ps) and hold at FF (+1.4 ps) pass with little to spare,
-  and sign-off's extraction reads setup some 6 ps worse than the routed
-  repair's own (r14).
-* core_clk insertion is 642.5 ps at SS against 600 ps, at bank pair 2's
+* Setup at SS (+5.9 ps) and hold at FF (+3.2 ps) pass with little to spare
+  (r15), and sign-off's extraction read setup some 6 ps worse than the
+  routed repair's own and the `irq` output path some 11 ps worse (r14).
+* core_clk insertion is 641.3 ps at SS against 600 ps, at bank pair 2's
   read-clock tree (Dahlonega-VSE Specification, section 12), and the spread
-  across both levels 122.9 ps at SS against 100 ps (r14), between the SRAM
-  clock pins (480 ps) and the bank pairs' read-clock registers (603 ps); in
-  shift, scan_clk spreads 369.9 ps, since the APB tree is some 350 ps
-  shorter.
-* Flat timing across both levels (r14): setup -13.1 ps at SS on the
-  AXI4-Stream inputs, which sign-off reads at +2.1 ps, because the register
-  at the mean core_clk arrival that the port budget counts from is chosen
-  flat among the lanes' registers too, some 17 ps later than the top's;
-  hold -1.5 ps at FF from `cfg_wdata` into the lanes' CSR across the lane
-  boundary; in shift at FF -16.4 ps at `irq` and -10.0 ps from `scan_in`
-  into the lanes' CSR read data.
+  across both levels 121.3 ps at SS against 100 ps (r15), between the SRAM
+  clock pins (481 ps) and the bank pairs' read-clock registers (602 ps); in
+  shift, scan_clk spreads 368.6 ps, since the APB tree is some 350 ps
+  shorter. A probe on r13's database (run r14's record) moved the late
+  read gates up their buffer chains; it does not close either limit alone.
+* Flat timing across both levels (r15): setup -9.5 ps at SS on the
+  AXI4-Stream inputs, which sign-off reads as met, because the register at
+  the mean core_clk arrival that the port budgets count from is chosen flat
+  among the lanes' registers too, some 17 ps later than the top's; for the
+  same reason in shift at FF the APB outputs read up to -13.8 ps of output
+  hold; hold -2.2 ps at FF from `cfg_wdata` into the lanes' CSR across the
+  lane boundary, and in shift at FF -10.0 ps from `scan_in` into the lanes'
+  CSR read data.
 * The lane's routed repair keeps the route guides that each of its four
   sessions copies; its signed-off result was routed with them, and removing
   them would change what the incremental global route reads.
