@@ -129,16 +129,15 @@ TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
 
 # The incremental global route saves the guides it loaded again, so the
-# copies double with each session; the top's sixteen sessions remove them
-# (flow/eco.tcl). The lane keeps them, since its signed-off result was
-# routed with them.
-ECO_GUIDE_COPIES := keep
-$(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_GUIDE_COPIES := remove
+# copies double with each session; every level's sessions remove them
+# (flow/eco.tcl).
+ECO_GUIDE_COPIES := remove
 
-# The top's sessions read the constraints on the extracted wires, as
-# sign-off does (flow/eco.tcl); the lane keeps the order of its signed-off
-# repair.
-$(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SDC_ORDER := after
+# The sessions read the constraints on the extracted wires, as sign-off
+# does (flow/eco.tcl): read before them, the lane's worst path took its
+# reference registers' arrival from wireless clock nets and read -1.66 ps
+# against sign-off's +1.49 (run r19's correlation).
+ECO_SDC_ORDER := after
 
 
 # Each session's database and log carry its number, since a session may

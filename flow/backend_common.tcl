@@ -321,3 +321,146 @@ proc balance_root {early late net_name keep} {
   }
   puts "Balance $early against $late: $count delay buffers, gap [dict map {corner gap} $gaps {format %.1f $gap}]"
 }
+
+# ----------------------------------------------------------------------------
+# Root gate balance
+# ----------------------------------------------------------------------------
+# Registers below a clock gate's output, by instance name.
+proc gate_registers {name} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findITerm $name/GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        dict set found [$inst getName] 1
+      } elseif {[is_tree_cell $inst] || [regexp {^ICG} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# How much later the gate's registers are than the other registers of its
+# clock, at each corner, with the same arrivals as clock_arrivals.
+proc gate_gaps {registers} {
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[regexp {^(DFFL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set side [expr {[dict exists $registers [$inst getName]] ? "gate" : "rest"}]
+    set vertex [lindex [$pin vertices] 0]
+    set times  {}
+    foreach edge {min max} {
+      set paths [$vertex path_iterator rise $edge]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene clock]
+            && $clock eq $::clock_gate_clock} {
+          dict lappend times [corner_of $scene] [sta::time_sta_ui [$path arrival]]
+        }
+      }
+      $paths finish
+    }
+    dict for {corner values} $times {
+      set mid [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+      dict lappend sums [list $corner $side] $mid
+    }
+  }
+  set gaps {}
+  foreach corner $::corners {
+    foreach side {gate rest} {
+      if {![dict exists $sums [list $corner $side]]} {
+        error "no $side registers of $::clock_gate_clock at $corner"
+      }
+      set values [dict get $sums [list $corner $side]]
+      set mean($side) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    dict set gaps $corner [expr {$mean(gate) - $mean(rest)}]
+  }
+  return $gaps
+}
+
+# Takes a buffer out, its loads back on its input net.
+proc remove_clock_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Delay buffers ahead of whichever side is early at the slow corner, as for
+# the root balance. Ahead of the gate they sit beside it, since the root
+# buffer drives the trunk better than a delay buffer.
+proc balance_gate {name keep} {
+  set registers [gate_registers $name]
+  set gaps  [gate_gaps $registers]
+  set clock_pin [[ord::get_db_block] findITerm $name/CLK]
+  if {[dict get $gaps slow] > 0} {
+    set sign 1
+    set loads {}
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getName] ni $keep} {
+        lappend loads [$iterm getName]
+      }
+    }
+  } else {
+    set sign -1
+    set loads [list [$clock_pin getName]]
+  }
+  set location [lmap value [[$clock_pin getInst] getLocation] {microns $value}]
+  set label [regsub -all {[^A-Za-z0-9_]} $name _]
+  set steps {}
+  for {set count 0} {$count < $::clock_delay_limit} {incr count} {
+    set worst [tcl::mathfunc::max {*}[lmap gap [dict values $gaps] {expr {abs($gap)}}]]
+    if {[dict size $steps] && [tcl::mathfunc::min {*}[dict values $steps]] > 1.0} {
+      set next [tcl::mathfunc::max {*}[lmap corner [dict keys $gaps] \
+        {expr {abs([dict get $gaps $corner] - $sign * [dict get $steps $corner])}}]]
+      if {$next >= $worst} {
+        break
+      }
+    } elseif {$sign * [tcl::mathfunc::min {*}[dict values $gaps]] <= 0} {
+      break
+    }
+    set options {}
+    if {$sign < 0} {
+      set options [list -location $location]
+    }
+    set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $loads {*}$options \
+      -buffer_name ${label}_balance_buffer -net_name ${label}_balance_net]
+    set loads [list [get_full_name $buffer]/A]
+    estimate_parasitics -placement
+    set before $gaps
+    set gaps   [gate_gaps $registers]
+    set steps  [dict map {corner gap} $before {expr {$sign * ($gap - [dict get $gaps $corner])}}]
+
+    # One delay buffer can overshoot a gap of a few picoseconds, so a buffer
+    # that leaves the larger gap wider than before is taken out again.
+    set after [tcl::mathfunc::max {*}[lmap gap [dict values $gaps] {expr {abs($gap)}}]]
+    if {$after > $worst} {
+      remove_clock_buffer [sta::sta_to_db_inst $buffer]
+      estimate_parasitics -placement
+      set gaps $before
+      break
+    }
+  }
+  puts "Balance $name: $count delay buffers, gap [dict map {corner gap} $gaps {format %.1f $gap}]"
+}

@@ -53,6 +53,23 @@ foreach inst $clock_path {
 }
 puts "Clock path cells in the tree's flavour: $swapped"
 
+# Clock gate sizes
+set resized 0
+foreach inst $clock_path {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICGx[0-9a-zA-Z]+)_ASAP7_75t_(\w+)$} $master -> size flavour]
+      && [dict exists $clock_gate_upsize $size]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $clock_gate_upsize $size]_ASAP7_75t_$flavour]
+    incr resized
+  }
+}
+foreach {name size} $clock_gate_sizes {
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$primary_vt]
+  incr resized
+}
+puts "Clock gates resized: $resized"
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -65,6 +82,17 @@ set mux_pins {}
 foreach name $clock_mux_pins {
   set iterm [[ord::get_db_block] findITerm $name]
   lappend mux_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
+# The builder puts clock gates on a tree of their own, three buffers deep,
+# ahead of the registers' tree. A gate named as a root therefore comes off
+# its net while the trees are built, with a build clock at its output, and
+# goes back on that net afterwards, ahead of the net's tree.
+set root_gates {}
+foreach name $clock_root_gates {
+  set iterm [[ord::get_db_block] findITerm $name/CLK]
+  lappend root_gates [list $iterm [$iterm getNet]]
   $iterm disconnect
 }
 
@@ -87,6 +115,11 @@ if {[llength $build_roots]} {
   foreach {name pin} $build_roots {
     create_clock -name $name -period 1000 [get_pins $pin]
   }
+}
+
+# Root gate build clocks
+foreach name $clock_root_gates {
+  create_clock -name [regsub -all {[^A-Za-z0-9_]} $name _] -period 1000 [get_pins $name/GCLK]
 }
 
 # The tree builder moves the cell that drives a clock root to the middle of
@@ -121,6 +154,38 @@ foreach entry $mux_pins {
   $iterm connect [clock_pin_net $net $iterm]
 }
 
+# The root gates and the trees' roots share one root buffer, because the
+# net's own driver (the lane mux's OR gate) cannot drive the trunk to them.
+# It is placed halfway between that driver and the middle of its loads, to
+# keep the slew on both halves of the trunk within the limit.
+foreach entry $root_gates {
+  lassign $entry iterm net
+  $iterm connect $net
+  lappend keep [$iterm getName]
+}
+foreach net [lsort -unique [lmap entry $root_gates {lindex $entry 1}]] {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {[$iterm isOutputSignal]} {
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    } else {
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  set location [list [microns [expr {($driver_x + $x / $count) / 2}]] \
+                     [microns [expr {($driver_y + $y / $count) / 2}]]]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $clock_gate_root_buffer -net [get_nets [$net getName]] \
+    -location $location -buffer_name gate_root_buffer -net_name gate_root
+  puts "Root buffer of [$net getName] at $location"
+}
+
 # Registers that hang on a port net (the mux enable flops) get a clock
 # buffer of their own, so a tree cell stands between port and register.
 if {[llength $clock_mux_flop_pins]} {
@@ -151,7 +216,7 @@ detailed_placement
 # Port delays count from the mean register arrival, which exists only now,
 # so the mode's constraints are read again.
 set ::clock_tree_built 1
-if {[llength $build_roots]} {
+if {[llength $build_roots] || [llength $clock_root_gates]} {
   delete_clock -all
 }
 read_mode_sdc $timing_mode
@@ -160,9 +225,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_summary $clock_balance_groups
 
-# Each early group gets a chain of delay buffers on the named net until its
-# registers' mean arrival meets the later group's. A trunk is named by its
-# name in the settings.
+# A root gate's registers are balanced first against the rest of their
+# clock. Each early group then gets a chain of delay buffers on the named
+# net until its registers' mean arrival meets the later group's. A trunk is
+# named by its name in the settings.
+foreach name $clock_root_gates {
+  balance_gate $name $keep
+}
+
 foreach {early late net} $clock_balance {
   balance_root $early $late $net $keep
 }

@@ -19,6 +19,19 @@ set clock_mux_pins      {u_clock_mux.u_leg_0_gate/A u_clock_mux.u_leg_1_gate/A
                          u_clock_mux.u_leg_0_enable/CLK u_clock_mux.u_leg_0_sync/CLK
                          u_clock_mux.u_clock_1_inverter/A}
 set clock_tree_roots    {}
+
+# Left to the builder, the stall gate sat three buffers down the gates' tree
+# of lane_clk_free, and its branch set the depth to which every other lane
+# branch was padded. It is therefore driven from the mux output, beside the
+# lane tree's roots, through one shared root buffer, and its registers are
+# balanced against the other lane_clk registers afterwards. The gates drive
+# long wires to their trees' roots, so the stall gate is an ICGx4 and the
+# synthesized ICGx1 gates become ICGx2.
+set clock_root_gates       {u_stall_gate.u_gate}
+set clock_gate_clock       lane_clk
+set clock_gate_root_buffer BUFx16f_ASAP7_75t_L
+set clock_gate_sizes       {u_stall_gate.u_gate ICGx4}
+set clock_gate_upsize      {ICGx1 ICGx2}
 set clock_trunks        {}
 
 # The leg-0 enable flops take core_clk from a buffer of their own rather than

@@ -31,6 +31,9 @@ set clock_tree_roots    {core_clk u_core_test_clock_mux.u_select/Y
                          sel_clk  u_sel_clock_mux.u_output_gate/Y}
 set clock_trunks        {core_lanes u_lane_*/core_clk
                          pin_lanes  u_lane_*/pin_clk}
+set clock_root_gates    {}
+set clock_gate_sizes    {}
+set clock_gate_upsize   {}
 set clock_trunk_buffer  BUFx16f_ASAP7_75t_L
 set clock_trunk_offset  4.32
 
