@@ -114,15 +114,13 @@ ECO_SESSIONS := lockstep:slow:design+setup+hold lockstep:fast:hold freerun:fast:
 # The first round's last detailed routing moved the AXI4-Stream input paths
 # by some 26 ps of setup and two slews over the limit (run r19's sign-off),
 # so a second round repairs on the routed wires of the first, where only
-# the few nets that it changes are routed again. Its sessions leave the
-# clock alone: run r19's second round with a clock repair stopped on a
-# removed object ("invalid command name NULL") right after shortening the
-# sel_clk chain.
+# the few nets that it changes are routed again. Its clock repair balances
+# the leaves again on those wires.
 TOP_ECO_ROUND_0  := lockstep:slow:trunk
 TOP_ECO_ROUND_1  := lockstep:slow:clock+design_margin+setup+hold lockstep:fast:hold15 lockstep:typical:hold15 \
                     freerun:fast:hold15 shift:slow:scan_clock+hold15 shift:fast:hold15 \
                     lockstep:slow:design_margin+setup lockstep:slow:route
-TOP_ECO_ROUND_2  := lockstep:slow:design_margin+setup lockstep:fast:hold15 lockstep:typical:hold15 \
+TOP_ECO_ROUND_2  := lockstep:slow:clock+design_margin+setup lockstep:fast:hold15 lockstep:typical:hold15 \
                     freerun:fast:hold15 shift:slow:hold15 shift:fast:hold15 \
                     lockstep:slow:design_margin+setup lockstep:slow:route
 TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2)

@@ -223,6 +223,7 @@ proc buffer_ahead {iterm cell label {location {}}} {
   set block  [ord::get_db_block]
   set inst   [$iterm getInst]
   set net    [$iterm getNet]
+  set label  [unused_label $label]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $label]
   if {$location eq ""} {
     set location [$inst getLocation]
@@ -240,6 +241,20 @@ proc buffer_ahead {iterm cell label {location {}}} {
   [$buffer findITerm Y] connect $output
   $buffer setDoNotTouch 1
   return [$buffer findITerm A]
+}
+
+# The label itself, or with a number added where a cell or its output net
+# already holds it. A second round buffers some leaves and gates again and
+# finds the first round's buffers under the same names, and dbInst_create
+# then returns NULL (run r19, second round).
+proc unused_label {label} {
+  set block [ord::get_db_block]
+  set name  $label
+  set index 0
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    set name ${label}_[incr index]
+  }
+  return $name
 }
 
 proc odb_iterm {pin} {
@@ -701,7 +716,7 @@ proc split_leaf {net_name pins} {
     incr sum_x $x
     incr sum_y $y
   }
-  set label  [regsub -all {[^A-Za-z0-9_]} [$source getName] _]_eco_split
+  set label  [unused_label [regsub -all {[^A-Za-z0-9_]} [$source getName] _]_eco_split]
   set buffer [odb::dbInst_create $block [$source getMaster] $label]
   $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $buffer setPlacementStatus PLACED
