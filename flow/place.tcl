@@ -14,6 +14,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+if {[llength $max_fanout]} {
+  set_max_fanout $max_fanout [current_design]
+}
 repair_design
 repair_tie_fanout -separation 5 [get_lib_pins */$tie_low_cell/L]
 repair_tie_fanout -separation 5 [get_lib_pins */$tie_high_cell/H]

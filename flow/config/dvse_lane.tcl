@@ -47,3 +47,8 @@ set supply_pin_layer    M6
 # ----------------------------------------------------------------------------
 set place_density       0.68
 set timing_mode         lockstep
+
+# The reset decode drove 86 fail-counter registers across the lane from one
+# buffer, 170 ps of wire to the last, and lane_rst missed setup at SS by 7.6
+# ps (run r23). The design repair splits such nets.
+set max_fanout          32

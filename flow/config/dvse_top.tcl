@@ -60,3 +60,4 @@ set via_cut_pitch_m6_m7 {0.34 0.08}
 # ----------------------------------------------------------------------------
 set place_density       0.62
 set timing_mode         lockstep
+set max_fanout          {}
