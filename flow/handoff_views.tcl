@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend_common.tcl
+source $::env(FLOW_DIR)/view_budget.tcl
 
 # One corner is loaded, so that no view takes another corner's
 # clock-to-output.
@@ -40,6 +41,7 @@ read_spef $handoff_dir/${design}_$corner.spef
 # ----------------------------------------------------------------------------
 set lib $handoff_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+add_input_transition $design $lib
 name_generator $lib "/* $generator */"
 
 if {$corner eq [lindex $view_corners 0]} {
