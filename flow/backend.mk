@@ -91,9 +91,11 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/.detail_route.hash
 # globally, and a last session routes the level in detail. The hold
 # sessions' buffers at the lane's inputs cost setup at SS, which they do not
 # see (run r22: lane_rst -15.6 ps in lockstep, rec_ready -2.8 ps in
-# freerun), so setup is repaired again in both modes at SS before routing.
+# freerun), so setup is repaired again in both modes at SS before routing,
+# with a design repair that leaves 15% of the slew limit free (run r25: 19
+# pins at up to 328.6 ps against 320 after the plain repair).
 ECO_SESSIONS := lockstep:slow:design+setup+hold lockstep:fast:hold freerun:fast:hold \
-                lockstep:slow:setup freerun:slow:setup lockstep:slow:route
+                lockstep:slow:design_margin+setup freerun:slow:setup lockstep:slow:route
 
 # The top also misses hold at the typical corner across its lane boundary
 # (run r10), and in shift, where scan_clk reaches the APB registers some
