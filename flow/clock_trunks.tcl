@@ -10,6 +10,9 @@
 # to a single node. Every sink thus sees the same number of buffers and the
 # same wire lengths. A drive buffer beside the root net's driver feeds the
 # top node, so the root net carries one load for the whole trunk.
+#
+# The file also moves the level's clock gates to their registers before the
+# builder runs (last section).
 
 set ::trunk_sinks  {}
 set ::trunk_leaves {}
@@ -152,4 +155,51 @@ proc clock_pin_net {net iterm} {
     }
   }
   return $best
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+# Global placement puts a clock gate beside the logic of its enable, and the
+# tree builder then starts the gate's tree at the middle of its registers,
+# so the clock runs out to the gate and back. A gate whose registers' middle
+# lies more than clock_gate_move_distance from it moves there before the
+# trees are built (run r28: the ingest's two gates sat at the east end of
+# their 130 um row of registers, fed from a leaf 175 um to the west, and
+# their trees set the latency that the builder balanced every other branch
+# of core_clk to). A level without the setting keeps its gates in place.
+# The step runs here, as this file is the one that cts.tcl sources at a
+# level with trunks before the builder runs, and only the top has trunks.
+if {[info exists clock_gate_move_distance]} {
+  set moved_gates 0
+  foreach inst $clock_path {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set registers [gate_registers [$inst getName]]
+    if {![dict size $registers]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach name [dict keys $registers] {
+      lassign [[$block findInst $name] getLocation] reg_x reg_y
+      set x [expr {$x + $reg_x}]
+      set y [expr {$y + $reg_y}]
+    }
+    set x [expr {round($x / [dict size $registers])}]
+    set y [expr {round($y / [dict size $registers])}]
+    lassign [$inst getLocation] gate_x gate_y
+    set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+    if {$distance <= $clock_gate_move_distance} {
+      continue
+    }
+    $inst setLocation $x $y
+    incr moved_gates
+    puts [format "Clock gate %s: %d registers, moved %.1f um to their middle" \
+      [$inst getName] [dict size $registers] $distance]
+  }
+  if {$moved_gates} {
+    detailed_placement
+  }
 }

@@ -197,6 +197,7 @@ proc leaf_groups {} {
       lappend pins [get_pins [get_full_name $sram]/clk]
     }
   }
+  set ::leaf_pins {}
   set groups {}
   foreach pin $pins {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
@@ -209,6 +210,7 @@ proc leaf_groups {} {
     }
     set net [get_nets -of_objects $pin]
     dict set ::leaf_nets [get_full_name $net] $net
+    dict lappend ::leaf_pins [get_full_name $net] $pin
     dict lappend groups [get_full_name $net] $arrival
   }
   set means {}
@@ -223,30 +225,123 @@ proc leaf_groups {} {
   return $means
 }
 
+# A net that drives tree buffers as well as registers: the tree builder hangs
+# a few registers on a branch net beside the leaf buffers below it. The
+# tree's dummy loads, whose outputs drive nothing, don't count.
+proc feeds_tree {net} {
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set load_cell [get_cells -of_objects $load]
+    if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [get_property $load_cell ref_name]]} {
+      set output [get_nets -quiet -of_objects [get_pins -of_objects $load_cell -filter "direction == output"]]
+      if {[llength $output] && [llength [get_pins -quiet -of_objects $output -filter "direction == input"]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # ----------------------------------------------------------------------------
 # Leaf delays
 # ----------------------------------------------------------------------------
 # The target is the lanes' mean register arrival. A leaf gets the number of
 # delay buffers that brings it nearest the target at both corners, judged by
 # the larger of the two corners' errors, and none if it is late already.
+# On a net that also drives tree buffers, a delay ahead of the driver would
+# delay the whole branch below it (run r28: three delay buffers ahead of a
+# branch buffer that drove three registers and eleven leaf buffers made
+# those leaves 65 ps later, and the top's registers reached 716 ps at SS
+# after global routing). The registers of such a net get a clock buffer of
+# their own at the driver, which counts as one step, and the rest of the
+# delay goes ahead of that buffer.
+#
+# The delay that every leaf under a clock gate needs goes ahead of the gate
+# once, and each leaf takes only the rest: with the gates at their
+# registers, the top's registers arrive 100 to 200 ps before the lanes after
+# the build, and leaf by leaf that took 2,355 delay buffers (run r29's tree
+# stage, first try).
 set lane_means [mean_arrivals core_clk:dvse_lane]
 # One delay buffer's step at each corner, as the root balance sees it.
 set step       {slow 21.0 fast 12.0}
-set delayed    0
-set buffers    0
-dict for {net mean} [leaf_groups] {
+
+proc step_count {mean limit} {
   set best_count 0
-  set best_error [tcl::mathfunc::max {*}[lmap corner $corners \
-    {expr {abs([dict get $lane_means $corner] - [dict get $mean $corner])}}]]
-  for {set count 1} {$count <= $clock_leaf_delay_limit} {incr count} {
-    set error [tcl::mathfunc::max {*}[lmap corner $corners \
-      {expr {abs([dict get $lane_means $corner] - [dict get $mean $corner] - $count * [dict get $step $corner])}}]]
+  set best_error [tcl::mathfunc::max {*}[lmap corner $::corners \
+    {expr {abs([dict get $::lane_means $corner] - [dict get $mean $corner])}}]]
+  for {set count 1} {$count <= $limit} {incr count} {
+    set error [tcl::mathfunc::max {*}[lmap corner $::corners \
+      {expr {abs([dict get $::lane_means $corner] - [dict get $mean $corner] - $count * [dict get $::step $corner])}}]]
     if {$error < $best_error} {
       set best_count $count
       set best_error $error
     }
   }
-  if {$best_count == 0} {
+  return $best_count
+}
+
+# Delay buffers ahead of an input pin (a sta pin), one after the other.
+proc delay_chain {load count label} {
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list $load] \
+      -buffer_name ${label}_leaf_delay -net_name ${label}_leaf_delay_net]
+    set load [get_pins [get_full_name $buffer]/A]
+  }
+}
+
+# The clock gate at the root of a leaf net's buffer chain, or NULL.
+proc leaf_gate {net} {
+  set driver [net_driver [tree_root_net [sta::sta_to_db_net $net]]]
+  if {$driver ne "NULL" && [regexp {^ICG} [[$driver getMaster] getName]]} {
+    return $driver
+  }
+  return NULL
+}
+
+set leaf_means [leaf_groups]
+set counts {}
+dict for {net mean} $leaf_means {
+  dict set counts $net [step_count $mean $clock_delay_limit]
+}
+
+# Gates whose registers all lie on leaf nets that were measured
+set gate_nets {}
+dict for {net mean} $leaf_means {
+  set gate [leaf_gate [dict get $::leaf_nets $net]]
+  if {$gate ne "NULL"} {
+    dict lappend gate_nets [$gate getName] $net
+  }
+}
+set gate_buffers 0
+set gated        0
+dict for {gate nets} $gate_nets {
+  set measured 0
+  foreach net $nets {
+    incr measured [llength [dict get $::leaf_pins $net]]
+  }
+  if {$measured != [dict size [gate_registers $gate]]} {
+    puts "Clock gate $gate: [dict size [gate_registers $gate]] registers, $measured measured, no delay at the gate"
+    continue
+  }
+  set shared [tcl::mathfunc::min {*}[lmap net $nets {dict get $counts $net}]]
+  if {$shared < 1} {
+    continue
+  }
+  set label [regsub -all {[^A-Za-z0-9_]} $gate _]
+  delay_chain [get_pins $gate/CLK] $shared $label
+  foreach net $nets {
+    dict set counts $net [expr {[dict get $counts $net] - $shared}]
+  }
+  incr gate_buffers $shared
+  incr gated
+}
+estimate_parasitics -placement
+
+set delayed      0
+set buffers      0
+set split_leaves 0
+dict for {net count} $counts {
+  set count [expr {min($count, $clock_leaf_delay_limit)}]
+  if {$count == 0} {
     continue
   }
   set driver [get_pins -quiet -of_objects [dict get $::leaf_nets $net] -filter "direction == output"]
@@ -254,23 +349,23 @@ dict for {net mean} [leaf_groups] {
     continue
   }
   set cell  [get_cells -of_objects $driver]
-  set input [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
-  set load  {}
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq $input} {
-      set load $pin
-    }
-  }
   set label [regsub -all {[^A-Za-z0-9_]} [get_full_name $cell] _]
-  for {set i 0} {$i < $best_count} {incr i} {
-    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $load] \
-      -buffer_name ${label}_leaf_delay -net_name ${label}_leaf_delay_net]
-    set load [get_pins [get_full_name $buffer]/A]
-    incr buffers
+  if {[feeds_tree [dict get $::leaf_nets $net]]} {
+    set location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {microns $value}]
+    set split [insert_buffer -buffer_cell $clock_root_buffer -load_pins [dict get $::leaf_pins $net] \
+      -location $location -buffer_name ${label}_leaf_split -net_name ${label}_leaf_split_net]
+    set load [get_pins [get_full_name $split]/A]
+    incr count -1
+    incr split_leaves
+  } else {
+    set input [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
+    set load [get_pins [get_full_name $cell]/$input]
   }
+  delay_chain $load $count $label
+  incr buffers $count
   incr delayed
 }
-puts "Leaf delays: $buffers buffers ahead of $delayed leaves"
+puts "Leaf delays: $gate_buffers buffers ahead of $gated clock gates, $buffers ahead of $delayed leaves, $split_leaves of them registers split off a branch net"
 
 detailed_placement
 estimate_parasitics -placement

@@ -10,6 +10,9 @@ set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_buffers       {BUFx12_ASAP7_75t_L}
 set clock_cluster_size  20
 set clock_cluster_span  30
+# Clock gates move to the middle of their registers when they lie farther
+# from it than this, in um (cts.tcl).
+set clock_gate_move_distance 20.0
 
 # Each port feeds a test clock mux, whose output is the root of that clock's
 # tree. The lanes' core_clk and pin_clk pins get a balanced trunk of their
@@ -46,8 +49,13 @@ foreach corner {slow fast} {
   close $file
 }
 set block_insertion     [dict create dvse_lane $lane_insertion]
-set clock_balance       {core_clk core_clk:dvse_lane core_root
-                         core_clk:dvse_lane core_clk core_lanes
+# The top's own registers get no delay at their root: a root delay moves
+# the late registers with the early ones, and run r29's tree stage, with the
+# gates at their registers, read the top's latest register at 525 ps and
+# the lanes at 526 ps at SS, where five root buffers to bring the mean up
+# took the latest to 617 ps. The leaf delays (dvse_top.clock.tcl) raise
+# the early leaves alone.
+set clock_balance       {core_clk:dvse_lane core_clk core_lanes
                          sel_clk core_clk:dvse_lane sel_clk}
 set clock_balance_groups {{core_clk core_clk:dvse_lane sel_clk}}
 
