@@ -2,19 +2,19 @@ name,figure,value
 dvse_lane,bench_freerun_rows_per_1000_pin_cycles,1000
 dvse_lane,bench_literal_only_rows_per_1000_cycles,250
 dvse_lane,bench_lockstep_rows_per_1000_cycles,1000
-dvse_lane,cell_area_um2,2940.45
+dvse_lane,cell_area_um2,2939.4
 dvse_lane,core_area_um2,4609.15
 dvse_lane,die_area_um2,4955.8
 dvse_lane,excepted_endpoints,928
 dvse_lane,exceptions,48
-dvse_lane,hold_slack_ns,0.004746
+dvse_lane,hold_slack_ns,0.004439
 dvse_lane,max_delays_ns,12.1389
 dvse_lane,period_ns,0.8889
-dvse_lane,power_mw,6.51927
-dvse_lane,setup_slack_ns,0.001491
+dvse_lane,power_mw,6.43852
+dvse_lane,setup_slack_ns,0.01077
 dvse_lane,synth_cells,14303
 dvse_lane,timed_endpoints,33966
-dvse_lane,wire_length_um,96812.8
+dvse_lane,wire_length_um,97894.4
 dvse_top,bench_freerun_rows_per_1000_pin_cycles,1000
 dvse_top,bench_literal_only_rows_per_1000_cycles,250
 dvse_top,bench_lockstep_rows_per_1000_cycles,1000
