@@ -122,15 +122,24 @@ ECO_SESSIONS := lockstep:slow:design+setup+hold lockstep:fast:hold freerun:fast:
 # so a second round repairs on the routed wires of the first, where only
 # the few nets that it changes are routed again. Its clock repair balances
 # the leaves again on those wires.
+#
+# The resizer's hold repair leaves an endpoint now and then that it tried
+# and restored (run r29: a scan hop into bank pair 7's read registers at
+# -4.8 ps at FF through three hold sessions), so the second round's last
+# sessions before the routing buffer such pins one by one
+# (flow/pin_hold.tcl, REPAIRS=pin_holdN).
 TOP_ECO_ROUND_0  := lockstep:slow:trunk
 TOP_ECO_ROUND_1  := lockstep:slow:clock+design_margin+setup+hold lockstep:fast:hold15 lockstep:typical:hold15 \
                     freerun:fast:hold15 shift:slow:scan_clock+hold15 shift:fast:hold15 \
                     lockstep:slow:design_margin+setup lockstep:slow:route
 TOP_ECO_ROUND_2  := lockstep:slow:clock+design_margin+setup lockstep:fast:hold15 lockstep:typical:hold15 \
                     freerun:fast:hold15 shift:slow:hold15 shift:fast:hold15 \
-                    lockstep:slow:design_margin+setup lockstep:slow:route
+                    lockstep:slow:design_margin+setup \
+                    lockstep:fast:pin_hold15 freerun:fast:pin_hold15 shift:fast:pin_hold15 \
+                    lockstep:slow:route
 TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
+$(BUILD)/dvse_top/.eco.hash: flow/pin_hold.tcl
 
 # The incremental global route saves the guides it loaded again, so the
 # copies double with each session; every level's sessions remove them
@@ -148,23 +157,28 @@ ECO_SDC_ORDER := after
 # come again in a later round. A session whose key (the stage's inputs but
 # the session list, the content of the database it starts from, its number,
 # repairs, thread count, guide and constraint settings) matches the one kept with its database is not
-# run again, so that a round added at the end runs alone.
+# run again, so that a round added at the end runs alone. A pin_holdN
+# session runs flow/pin_hold.tcl instead of flow/eco.tcl, and that script's
+# content is in its own key rather than in every session's.
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
-	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e '^threads' $<); \
+	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e ' flow/pin_hold.tcl$$' -e '^threads' $<); \
 	from=6_route; index=0; for session in $(ECO_SESSIONS); do \
 	  index=$$((index + 1)); \
 	  IFS=: read -r mode corner repairs <<< "$$session"; \
 	  name=6_eco_$$(printf %02d $$index)_$${mode}_$${corner}_$$repairs; \
-	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s guide copies %s constraints %s\n' "$$base" \
+	  script=flow/eco.tcl; own=; \
+	  case $$repairs in pin_hold*) script=flow/pin_hold.tcl; \
+	    own="script $$(sha256sum < flow/pin_hold.tcl | cut -d ' ' -f 1)";; esac; \
+	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s guide copies %s constraints %s\n%s' "$$base" \
 	    "$$(sha256sum < $(@D)/$$from.odb | cut -d ' ' -f 1)" $$index "$$session" $(THREADS) $(ECO_GUIDE_COPIES) \
-	    "$(ECO_SDC_ORDER)"); \
+	    "$(ECO_SDC_ORDER)" "$$own"); \
 	  if [ -f $(@D)/$$name.odb ] && [ "$$(cat $(@D)/$$name.key 2>/dev/null)" = "$$key" ]; then \
 	    echo "ECO session $$name: inputs unchanged, database kept"; \
 	  else \
 	    rm -f $(@D)/$$name.key; \
 	    DESIGN=$* OUT_DIR=$(@D) MODE=$$mode CORNER=$$corner REPAIRS=$$repairs FROM=$$from \
 	      ECO_GUIDE_COPIES=$(ECO_GUIDE_COPIES) ECO_SDC_ORDER=$(ECO_SDC_ORDER) TO=$$name \
-	      $(OPENROAD) $(@D)/logs/$$name.log flow/eco.tcl || exit 1; \
+	      $(OPENROAD) $(@D)/logs/$$name.log $$script || exit 1; \
 	    printf '%s\n' "$$key" > $(@D)/$$name.key; \
 	  fi; \
 	  from=$$name; \
