@@ -128,18 +128,26 @@ ECO_SESSIONS := lockstep:slow:design+setup+hold lockstep:fast:hold freerun:fast:
 # -4.8 ps at FF through three hold sessions), so the second round's last
 # sessions before the routing buffer such pins one by one
 # (flow/pin_hold.tcl, REPAIRS=pin_holdN).
+#
+# The second round's clock repair puts the delay of a clock gate's leaves
+# ahead of the gate, and the bank SRAMs, clocked at the gate's input, stay
+# early: in run r29 they arrived from 428.8 ps at SS against registers up
+# to 543.6 ps, and core_clk spread over 114.7 ps across both levels. A
+# session after it delays each SRAM clock pin to 40 ps before the lanes'
+# mean register arrival (flow/sram_clock.tcl), ahead of the hold sessions.
 TOP_ECO_ROUND_0  := lockstep:slow:trunk
 TOP_ECO_ROUND_1  := lockstep:slow:clock+design_margin+setup+hold lockstep:fast:hold15 lockstep:typical:hold15 \
                     freerun:fast:hold15 shift:slow:scan_clock+hold15 shift:fast:hold15 \
                     lockstep:slow:design_margin+setup lockstep:slow:route
-TOP_ECO_ROUND_2  := lockstep:slow:clock+design_margin+setup lockstep:fast:hold15 lockstep:typical:hold15 \
+TOP_ECO_ROUND_2  := lockstep:slow:clock+design_margin+setup lockstep:slow:sram_clock \
+                    lockstep:fast:hold15 lockstep:typical:hold15 \
                     freerun:fast:hold15 shift:slow:hold15 shift:fast:hold15 \
                     lockstep:slow:design_margin+setup \
                     lockstep:fast:pin_hold15 freerun:fast:pin_hold15 shift:fast:pin_hold15 \
                     lockstep:slow:route
 TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
-$(BUILD)/dvse_top/.eco.hash: flow/pin_hold.tcl
+$(BUILD)/dvse_top/.eco.hash: flow/pin_hold.tcl flow/sram_clock.tcl flow/session_load.tcl
 
 # The incremental global route saves the guides it loaded again, so the
 # copies double with each session; every level's sessions remove them
@@ -157,18 +165,21 @@ ECO_SDC_ORDER := after
 # come again in a later round. A session whose key (the stage's inputs but
 # the session list, the content of the database it starts from, its number,
 # repairs, thread count, guide and constraint settings) matches the one kept with its database is not
-# run again, so that a round added at the end runs alone. A pin_holdN
-# session runs flow/pin_hold.tcl instead of flow/eco.tcl, and that script's
-# content is in its own key rather than in every session's.
+# run again, so that a round added at the end runs alone. A pin_holdN or
+# sram_clock session runs flow/pin_hold.tcl or flow/sram_clock.tcl instead
+# of flow/eco.tcl, and those scripts' content is in their own sessions' keys
+# rather than in every session's.
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
-	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e ' flow/pin_hold.tcl$$' -e '^threads' $<); \
+	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e ' flow/pin_hold.tcl$$' -e ' flow/sram_clock.tcl$$' \
+	  -e ' flow/session_load.tcl$$' -e '^threads' $<); \
 	from=6_route; index=0; for session in $(ECO_SESSIONS); do \
 	  index=$$((index + 1)); \
 	  IFS=: read -r mode corner repairs <<< "$$session"; \
 	  name=6_eco_$$(printf %02d $$index)_$${mode}_$${corner}_$$repairs; \
 	  script=flow/eco.tcl; own=; \
-	  case $$repairs in pin_hold*) script=flow/pin_hold.tcl; \
-	    own="script $$(sha256sum < flow/pin_hold.tcl | cut -d ' ' -f 1)";; esac; \
+	  case $$repairs in pin_hold*) script=flow/pin_hold.tcl;; sram_clock) script=flow/sram_clock.tcl;; esac; \
+	  [ $$script = flow/eco.tcl ] || \
+	    own="script $$(cat $$script flow/session_load.tcl | sha256sum | cut -d ' ' -f 1)"; \
 	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s guide copies %s constraints %s\n%s' "$$base" \
 	    "$$(sha256sum < $(@D)/$$from.odb | cut -d ' ' -f 1)" $$index "$$session" $(THREADS) $(ECO_GUIDE_COPIES) \
 	    "$(ECO_SDC_ORDER)" "$$own"); \
