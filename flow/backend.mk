@@ -145,9 +145,25 @@ TOP_ECO_ROUND_2  := lockstep:slow:clock+design_margin+setup lockstep:slow:sram_c
                     lockstep:slow:design_margin+setup \
                     lockstep:fast:pin_hold15 freerun:fast:pin_hold15 shift:fast:pin_hold15 \
                     lockstep:slow:route
-TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2)
+# The second round's hold sessions buffer the AXI4-Stream inputs on nets
+# that they estimate from global routes, which read them faster than the
+# detailed routing then makes them: run r29's last setup session read +4.6
+# ps and sign-off -17.4 ps on s_axis_tdata[57], whose hold at FF rose from
+# +21.0 ps to +37.5 ps. A third round, on the second's routed wires,
+# surveys the hold buffers at FF and takes off those that setup-short
+# paths carry beyond the hold margin (flow/hold_trim.tcl). It also gives
+# clock pins over the split limit a leaf buffer of their own: the clock
+# repair's split left three CSR registers 83 um from their leaf buffer,
+# 81.8 ps of clock slew at TT against 60 (run r29, flow/clock_slew.tcl).
+# Its pin-hold sessions catch what the trim took from hold at any register,
+# and it routes the level again.
+TOP_ECO_ROUND_3  := lockstep:fast:hold_survey lockstep:slow:hold_trim10 lockstep:slow:clock_slew \
+                    lockstep:fast:pin_hold15 freerun:fast:pin_hold15 shift:fast:pin_hold15 \
+                    lockstep:slow:route
+TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2) $(TOP_ECO_ROUND_3)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
-$(BUILD)/dvse_top/.eco.hash: flow/pin_hold.tcl flow/sram_clock.tcl flow/session_load.tcl
+$(BUILD)/dvse_top/.eco.hash: flow/pin_hold.tcl flow/sram_clock.tcl flow/hold_trim.tcl flow/clock_slew.tcl \
+  flow/session_load.tcl
 
 # The incremental global route saves the guides it loaded again, so the
 # copies double with each session; every level's sessions remove them
@@ -165,19 +181,21 @@ ECO_SDC_ORDER := after
 # come again in a later round. A session whose key (the stage's inputs but
 # the session list, the content of the database it starts from, its number,
 # repairs, thread count, guide and constraint settings) matches the one kept with its database is not
-# run again, so that a round added at the end runs alone. A pin_holdN or
-# sram_clock session runs flow/pin_hold.tcl or flow/sram_clock.tcl instead
-# of flow/eco.tcl, and those scripts' content is in their own sessions' keys
-# rather than in every session's.
+# run again, so that a round added at the end runs alone. A pin_holdN,
+# sram_clock, hold_survey, hold_trimN or clock_slew session runs
+# flow/pin_hold.tcl, flow/sram_clock.tcl, flow/hold_trim.tcl or
+# flow/clock_slew.tcl instead of flow/eco.tcl, and those scripts' content
+# is in their own sessions' keys rather than in every session's.
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
 	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e ' flow/pin_hold.tcl$$' -e ' flow/sram_clock.tcl$$' \
-	  -e ' flow/session_load.tcl$$' -e '^threads' $<); \
+	  -e ' flow/hold_trim.tcl$$' -e ' flow/clock_slew.tcl$$' -e ' flow/session_load.tcl$$' -e '^threads' $<); \
 	from=6_route; index=0; for session in $(ECO_SESSIONS); do \
 	  index=$$((index + 1)); \
 	  IFS=: read -r mode corner repairs <<< "$$session"; \
 	  name=6_eco_$$(printf %02d $$index)_$${mode}_$${corner}_$$repairs; \
 	  script=flow/eco.tcl; own=; \
-	  case $$repairs in pin_hold*) script=flow/pin_hold.tcl;; sram_clock) script=flow/sram_clock.tcl;; esac; \
+	  case $$repairs in pin_hold*) script=flow/pin_hold.tcl;; sram_clock) script=flow/sram_clock.tcl;; \
+	    hold_survey|hold_trim*) script=flow/hold_trim.tcl;; clock_slew) script=flow/clock_slew.tcl;; esac; \
 	  [ $$script = flow/eco.tcl ] || \
 	    own="script $$(cat $$script flow/session_load.tcl | sha256sum | cut -d ' ' -f 1)"; \
 	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s guide copies %s constraints %s\n%s' "$$base" \
