@@ -123,17 +123,35 @@ set endpoints [lmap end [find_timing_paths -path_delay max -slack_max $setup_mar
                  -group_path_count 1000 -endpoint_path_count 1] {get_full_name [get_property $end endpoint]}]
 puts "HOLD TRIM: [llength $endpoints] endpoints under $setup_margin ps of setup"
 
-# The hold buffers of a pin's worst setup path, in path order
+# The hold buffers at the head of a pin's worst setup path: the run of
+# buffers from the startpoint in which each drives only the next cell of
+# the path. All paths through such a buffer start at the same point, so its
+# surveyed hold slack covers every endpoint behind it, and taking delay off
+# the run moves no other startpoint's paths. Hold buffers after the path
+# merges with others stay, since their survey mixes many startpoints.
 proc path_chain {pin survey} {
   set chain {}
-  foreach point [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] points] {
+  set points [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] points]
+  foreach point [lrange $points 1 end] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
-    if {$iterm eq "NULL"} {
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
-    set name [[$iterm getInst] getName]
-    if {[dict exists $survey $name] && $name ni $chain} {
-      lappend chain $name
+    set inst [$iterm getInst]
+    if {![is_tree_cell $inst]} {
+      break
+    }
+    set loads 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+    if {[dict exists $survey [$inst getName]]} {
+      lappend chain [$inst getName]
     }
   }
   return $chain
@@ -141,9 +159,9 @@ proc path_chain {pin survey} {
 
 # An endpoint may have many setup paths through different chains (an OR
 # tree of input ports), so its worst path is found again after each chain.
-# The delay taken off a chain is charged to every buffer of that chain,
-# since the chain's later buffers carry paths that merge into it; what a
-# buffer has left is its surveyed slack less the margin and its charges.
+# The delay taken off a chain is charged to every buffer left in it, for a
+# later endpoint whose path starts with the same run; what a buffer has
+# left is its surveyed slack less the margin and its charges.
 foreach endpoint $endpoints {
   set pin [get_pins -quiet $endpoint]
   if {![llength $pin]} {
