@@ -150,15 +150,18 @@ TOP_ECO_ROUND_2  := lockstep:slow:clock+design_margin+setup lockstep:slow:sram_c
 # detailed routing then makes them: run r29's last setup session read +4.6
 # ps and sign-off -17.4 ps on s_axis_tdata[57], whose hold at FF rose from
 # +21.0 ps to +37.5 ps. A third round, on the second's routed wires,
-# surveys the hold buffers at FF and takes off those that setup-short
-# paths carry beyond the hold margin (flow/hold_trim.tcl). It also gives
-# clock pins over the split limit a leaf buffer of their own: the clock
-# repair's split left three CSR registers 83 um from their leaf buffer,
-# 81.8 ps of clock slew at TT against 60 (run r29, flow/clock_slew.tcl).
-# Its pin-hold sessions catch what the trim took from hold at any register,
-# and it routes the level again.
-TOP_ECO_ROUND_3  := lockstep:fast:hold_survey lockstep:slow:hold_trim10 lockstep:slow:clock_slew \
-                    lockstep:fast:pin_hold15 freerun:fast:pin_hold15 shift:fast:pin_hold15 \
+# buffers the register pins that the routing left short of the hold
+# margin (run r32's first try: 114 pins at FF, most of them scan inputs),
+# then surveys the hold buffers at FF and takes off those that setup-short
+# paths carry at their head beyond the margin (flow/hold_trim.tcl), so
+# that the trim comes after every buffer that the round adds and nothing
+# puts delay back on the paths that it shortened. It also gives clock pins
+# over the split limit a leaf buffer of their own: the clock repair's split
+# left three CSR registers 83 um from their leaf buffer, 81.8 ps of clock
+# slew at TT against 60 (run r29, flow/clock_slew.tcl). Then it routes the
+# level again.
+TOP_ECO_ROUND_3  := lockstep:fast:pin_hold15 freerun:fast:pin_hold15 shift:fast:pin_hold15 \
+                    lockstep:fast:hold_survey lockstep:slow:hold_trim10 lockstep:slow:clock_slew \
                     lockstep:slow:route
 TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2) $(TOP_ECO_ROUND_3)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)

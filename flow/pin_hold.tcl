@@ -8,8 +8,8 @@
 # the CSR into bank pair 7's read registers it tried 8 and 18 buffers,
 # restored each, and left -4.8 ps at FF (run r29, sessions 11, 13 and 15).
 # Here each endpoint pin that is short of N ps of hold gets delay buffers
-# of its own, placed at the pin, one at a time until the session's timing
-# reads it at N ps or more. Only that pin moves to the new buffer, so the
+# of its own, placed at the pin, a round at a time until the session's
+# timing reads it at N ps or more. Only that pin moves to the new buffer, so the
 # driver's other loads keep their timing. The session loads the level as
 # flow/eco.tcl does (flow/session_load.tcl), legalizes only the new cells
 # and leaves the changed nets with new global routes for the last
@@ -50,8 +50,14 @@ puts "PIN HOLD: [dict size $before] endpoints under $margin ps"
 set insts_before [session_insts]
 global_route -start_incremental
 
+# Each round gives every pin still short one more buffer and then times
+# the level once: a new estimate of the whole level takes some 30 s, and a
+# round per pin kept run r32's first session at 114 pins for most of an
+# hour.
 set buffers 0
 set left    {}
+set loads   {}
+set counts  {}
 dict for {name slack} $before {
   set pin [get_pins -quiet $name]
   # Ports and the lanes' pins are the top's repair's to buffer toward their
@@ -60,17 +66,26 @@ dict for {name slack} $before {
     dict set left $name $slack
     continue
   }
-  set load  [sta::sta_to_db_pin $pin]
-  set label [regsub -all {[^A-Za-z0-9_]} [get_full_name [get_cells -of_objects $pin]] _]_pin_hold
-  set count 0
-  while {$count < $pin_hold_limit && [pin_slack $name] < $margin} {
-    set load [session_buffer $load $pin_hold_cell $label]
-    incr count
+  dict set loads  $name [sta::sta_to_db_pin $pin]
+  dict set counts $name 0
+}
+for {set round 0} {$round < $pin_hold_limit && [dict size $loads]} {incr round} {
+  dict for {name load} $loads {
+    set label [regsub -all {[^A-Za-z0-9_]} [get_full_name [get_cells -of_objects [get_pins $name]]] _]_pin_hold
+    dict set loads  $name [session_buffer $load $pin_hold_cell $label]
+    dict incr counts $name
     incr buffers
-    estimate_parasitics -placement
-    read_spef $spef
   }
-  puts [format "  %s: hold %.2f ps, %d buffers, now %.2f ps" $name $slack $count [pin_slack $name]]
+  estimate_parasitics -placement
+  read_spef $spef
+  dict for {name load} $loads {
+    if {[pin_slack $name] >= $margin} {
+      dict unset loads $name
+    }
+  }
+}
+dict for {name count} $counts {
+  puts [format "  %s: hold %.2f ps, %d buffers, now %.2f ps" $name [dict get $before $name] $count [pin_slack $name]]
   if {[pin_slack $name] < $margin} {
     dict set left $name [pin_slack $name]
   }
