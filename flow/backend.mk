@@ -173,7 +173,7 @@ TOP_ECO_ROUND_3  := lockstep:fast:pin_hold15 freerun:fast:pin_hold15 shift:fast:
 # -22.1 ps at FF between the lane muxes' legs. The hold sessions after them
 # buffer the pins that the setup repair or the delay left short of 10 ps,
 # and the level is routed again.
-TOP_ECO_ROUND_4  := lockstep:slow:setup freerun:slow:setup shift:slow:scan_pin_clock \
+TOP_ECO_ROUND_4  := lockstep:slow:setup freerun:slow:setup shift:fast:scan_pin_clock \
                     lockstep:fast:pin_hold10 freerun:fast:pin_hold10 shift:fast:pin_hold10 \
                     lockstep:slow:route
 TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2) $(TOP_ECO_ROUND_3) \

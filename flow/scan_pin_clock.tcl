@@ -16,7 +16,7 @@
 # Delay buffers go ahead of the pin test clock mux's scan clock input, so
 # that only scan_clk on the pin root sees them, one at a time while the
 # next one brings the mean arrival at the lanes' pin_clk pins nearer their
-# core_clk pins' mean. pin_clk in freerun and lockstep takes the mux's
+# core_clk pins' mean. The session runs at FF, where the hold miss is. pin_clk in freerun and lockstep takes the mux's
 # other input and keeps its timing.
 
 source $::env(FLOW_DIR)/session_load.tcl
@@ -27,17 +27,20 @@ if {$repairs ne "scan_pin_clock" || $mode ne "shift"} {
 set scan_pin_limit 8
 set scan_pin_load  u_pin_test_clock_mux.u_select
 
-# Rising scan_clk at a pin, midway between its early and late arrival in
-# the session's corner.
+# Falling scan_clk at a pin, midway between its early and late arrival in
+# the session's corner. Every enable flop of the lane mux works on the
+# falling edge of its leg's clock, and the test clock muxes' AND-OR cells
+# pass the two edges at different delays: the first try of this session
+# balanced the rising edge and left the falling edge some 30 ps apart at FF.
 proc scan_arrival {pin} {
   sta::worst_slack_cmd max
   set times {}
   set vertex [lindex [$pin vertices] 0]
   foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
+    set paths [$vertex path_iterator fall $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ \S+ \S+ scan_clk \^ \(clock prop\)} [$path tag]]} {
+      if {[regexp {^\S+ \S+ \S+ scan_clk v \(clock prop\)} [$path tag]]} {
         lappend times [sta::time_sta_ui [$path arrival]]
       }
     }
