@@ -167,20 +167,16 @@ TOP_ECO_ROUND_3  := lockstep:fast:pin_hold15 freerun:fast:pin_hold15 shift:fast:
 # register into lane 0 that the trim session had read at +1.0 ps, -1.8 ps
 # at sign-off (run r32), since no setup session follows the trim. A fourth
 # round repairs setup on the third's routed wires to the level's margin in
-# both functional modes. It also balances scan_clk between the lanes' two
-# clock pins in shift (flow/scan_pin_clock.tcl): flat timing of run r32
-# read the pin trunk some 50 ps ahead of the core trunk there, and hold
-# -22.1 ps at FF between the lane muxes' legs. The hold sessions after them
-# buffer the pins that the setup repair or the delay left short of 10 ps,
-# and the level is routed again.
-TOP_ECO_ROUND_4  := lockstep:slow:setup freerun:slow:setup shift:fast:scan_pin_clock \
+# both functional modes, buffers the pins that the repair left short of
+# 10 ps of hold, and routes the level again.
+TOP_ECO_ROUND_4  := lockstep:slow:setup freerun:slow:setup \
                     lockstep:fast:pin_hold10 freerun:fast:pin_hold10 shift:fast:pin_hold10 \
                     lockstep:slow:route
 TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2) $(TOP_ECO_ROUND_3) \
                     $(TOP_ECO_ROUND_4)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
 $(BUILD)/dvse_top/.eco.hash: flow/pin_hold.tcl flow/sram_clock.tcl flow/hold_trim.tcl flow/clock_slew.tcl \
-  flow/scan_pin_clock.tcl flow/session_load.tcl
+  flow/session_load.tcl
 
 # The incremental global route saves the guides it loaded again, so the
 # copies double with each session; every level's sessions remove them
@@ -199,22 +195,20 @@ ECO_SDC_ORDER := after
 # the session list, the content of the database it starts from, its number,
 # repairs, thread count, guide and constraint settings) matches the one kept with its database is not
 # run again, so that a round added at the end runs alone. A pin_holdN,
-# sram_clock, hold_survey, hold_trimN, clock_slew or scan_pin_clock session
-# runs flow/pin_hold.tcl, flow/sram_clock.tcl, flow/hold_trim.tcl,
-# flow/clock_slew.tcl or flow/scan_pin_clock.tcl instead of flow/eco.tcl, and those scripts' content
+# sram_clock, hold_survey, hold_trimN or clock_slew session runs
+# flow/pin_hold.tcl, flow/sram_clock.tcl, flow/hold_trim.tcl or
+# flow/clock_slew.tcl instead of flow/eco.tcl, and those scripts' content
 # is in their own sessions' keys rather than in every session's.
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
 	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e ' flow/pin_hold.tcl$$' -e ' flow/sram_clock.tcl$$' \
-	  -e ' flow/hold_trim.tcl$$' -e ' flow/clock_slew.tcl$$' -e ' flow/scan_pin_clock.tcl$$' \
-	  -e ' flow/session_load.tcl$$' -e '^threads' $<); \
+	  -e ' flow/hold_trim.tcl$$' -e ' flow/clock_slew.tcl$$' -e ' flow/session_load.tcl$$' -e '^threads' $<); \
 	from=6_route; index=0; for session in $(ECO_SESSIONS); do \
 	  index=$$((index + 1)); \
 	  IFS=: read -r mode corner repairs <<< "$$session"; \
 	  name=6_eco_$$(printf %02d $$index)_$${mode}_$${corner}_$$repairs; \
 	  script=flow/eco.tcl; own=; \
 	  case $$repairs in pin_hold*) script=flow/pin_hold.tcl;; sram_clock) script=flow/sram_clock.tcl;; \
-	    hold_survey|hold_trim*) script=flow/hold_trim.tcl;; clock_slew) script=flow/clock_slew.tcl;; \
-	    scan_pin_clock) script=flow/scan_pin_clock.tcl;; esac; \
+	    hold_survey|hold_trim*) script=flow/hold_trim.tcl;; clock_slew) script=flow/clock_slew.tcl;; esac; \
 	  [ $$script = flow/eco.tcl ] || \
 	    own="script $$(cat $$script flow/session_load.tcl | sha256sum | cut -d ' ' -f 1)"; \
 	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s guide copies %s constraints %s\n%s' "$$base" \
