@@ -258,7 +258,7 @@ TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT, \
                   asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
 $(FINAL_VIEW_DIR)/dvse_lane_typical.lib: $(addprefix $(BUILD)/lib/,$(TYPICAL_LIBS))
-$(FINAL_VIEW_DIR)/dvse_lane_%.lib: $(BUILD)/dvse_lane/final.odb flow/final_views.tcl flow/view_budget.tcl \
+$(FINAL_VIEW_DIR)/dvse_lane_%.lib: $(BUILD)/dvse_lane/final.odb flow/final_views.tcl flow/view_budget.tcl flow/view_derate.tcl \
     $(wildcard $(SDC_DIR)/dvse_lane.views.sdc)
 	@mkdir -p $(@D)
 	DESIGN=dvse_lane OUT_DIR=$(BUILD)/dvse_lane CORNER=$* \
@@ -326,7 +326,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/final.odb flow/handoff_spef.tc
 	  $(OPENROAD) $(HANDOFF_DIR)/logs/$(1)_spef_$(2).log flow/handoff_spef.tcl
 
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef $(BUILD)/$(1)/final.odb \
-    flow/handoff_views.tcl flow/view_budget.tcl $(SDC_DIR)/$(1).views.sdc $(BUILD)/lib/.done
+    flow/handoff_views.tcl flow/view_budget.tcl flow/view_derate.tcl $(SDC_DIR)/$(1).views.sdc $(BUILD)/lib/.done
 	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) CORNER=$(2) HANDOFF_DIR=$$(@D) BLOCK_VIEWS=$(HANDOFF_BLOCKS_$(1)) \
 	  $(OPENROAD) $(HANDOFF_DIR)/logs/$(1)_views_$(2).log flow/handoff_views.tcl
 

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend_common.tcl
 source $::env(FLOW_DIR)/view_budget.tcl
+source $::env(FLOW_DIR)/view_derate.tcl
 
 # One corner is loaded, so that no view takes another corner's
 # clock-to-output.
@@ -45,6 +46,7 @@ if {$stage eq "final"} {
 set view_dir $out_dir/${stage}_views
 file mkdir $view_dir
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+add_check_derates $design $view_dir/${design}_$corner.lib
 add_input_transition $design $view_dir/${design}_$corner.lib
 if {$corner eq [lindex $corners 0]} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef

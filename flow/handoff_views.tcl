@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend_common.tcl
 source $::env(FLOW_DIR)/view_budget.tcl
+source $::env(FLOW_DIR)/view_derate.tcl
 
 # One corner is loaded, so that no view takes another corner's
 # clock-to-output.
@@ -41,6 +42,7 @@ read_spef $handoff_dir/${design}_$corner.spef
 # ----------------------------------------------------------------------------
 set lib $handoff_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+add_check_derates $design $lib
 add_input_transition $design $lib
 name_generator $lib "/* $generator */"
 
