@@ -9,9 +9,10 @@
 # output), which are cell delays there, but not its check arcs. The lane's
 # mode constraints derate every delay by 5% each way, and flat timing of
 # run r29 read lane_rst -39.9 ps against the top's +1.66 ps, some 31 ps of
-# it from the derates of the lane's 403 ps of data path and 248 ps of clock
-# (Dahlonega-VSE Specification, section 12: a block's view states its
-# boundary requirement as the block's own sign-off reads it).
+# it from the derates of the lane's 403 ps of data path and 248 ps of clock.
+# The specification's targets hold with 5% OCV across the hierarchy
+# (Dahlonega-VSE Specification, section 10), so the view states each
+# boundary requirement as the lane's own timing reads it.
 #
 # With the views constraints loaded, each data input gets an input delay of
 # 0 on each clock pin's clock, and its worst setup and hold slack to that
