@@ -18,7 +18,8 @@ usage: scripts/flat_check.sh timing|clocks [options]
   --modes LIST         default "lockstep freerun shift"
   --corners LIST       default "slow fast"
   --jobs N             sessions at once, one thread each (default 4)
-  --self-test          run on a bad input and pass only if the check fails
+  --out DIR            logs and reports (default build/flatcheck)
+  --self-test          run on bad inputs and pass only if the check fails on each
 EOF
   exit 2
 }
@@ -41,6 +42,7 @@ lane_spef=""
 modes="lockstep freerun shift"
 corners="slow fast"
 jobs=4
+out=build/flatcheck
 self_test=0
 while [ $# -gt 0 ]; do
   case $1 in
@@ -53,6 +55,7 @@ while [ $# -gt 0 ]; do
     --modes)        modes=$2; shift ;;
     --corners)      corners=$2; shift ;;
     --jobs)         jobs=$2; shift ;;
+    --out)          out=$2; shift ;;
     --self-test)    self_test=1 ;;
     *) usage ;;
   esac
@@ -79,39 +82,16 @@ corner_path() {
 }
 
 export LIB_DIR=${LIB_DIR:-build/lib}
-export FLAT_REPORT_DIR=build/flatcheck/reports
-log_dir=build/flatcheck/logs
+export FLAT_REPORT_DIR=$out/reports
+log_dir=$out/logs
 mkdir -p $log_dir $FLAT_REPORT_DIR
 make -s $LIB_DIR/.done || exit 1
-
-# ##############################################################################
-# Self-test inputs
-# ##############################################################################
-# Timing is given a lane SPEF cut off halfway, and the clock report limits
-# tightened below any built tree.
-if [ $self_test = 1 ]; then
-  modes=lockstep
-  corners=slow
-  log_dir=build/flatcheck/self_test
-  export FLAT_REPORT_DIR=$log_dir/reports
-  mkdir -p $FLAT_REPORT_DIR
-  if [ $kind = timing ]; then
-    source_spef=$(corner_path "$lane_spef" slow)
-    [ -s "$source_spef" ] || { echo "FAIL  self-test: no lane SPEF at $source_spef to cut"; exit 1; }
-    lines=$(wc -l < "$source_spef")
-    head -n $((lines / 2)) "$source_spef" > $log_dir/lane_truncated.spef
-    lane_spef=$log_dir/lane_truncated.spef
-  else
-    export FLAT_SELF_TEST=1
-  fi
-fi
 
 # ##############################################################################
 # Sessions
 # ##############################################################################
 run_session() {
-  local mode=$1 corner=$2
-  local log=$log_dir/$kind.$mode.$corner.log
+  local mode=$1 corner=$2 lane_spef=$3 log=$4
   FLAT_MODE=$mode FLAT_CORNER=$corner \
   FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$(corner_path "$top_spef" $corner) \
   FLAT_LANE_NETLIST=$lane_netlist FLAT_LANE_SPEF=$(corner_path "$lane_spef" $corner) \
@@ -119,12 +99,88 @@ run_session() {
   echo $? > $log.status
 }
 
+wait_for_slot() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+}
+
+# ##############################################################################
+# Self-test
+# ##############################################################################
+# Timing is given two bad lane SPEFs: one cut off halfway, and one without the
+# lane's part of a single boundary net, which only the partial item can catch.
+# The clock report has its limits tightened below any built tree.
+if [ $self_test = 1 ]; then
+  test_dir=$out/self_test
+  export FLAT_REPORT_DIR=$test_dir/reports
+  mkdir -p $FLAT_REPORT_DIR
+  declare -A expected described
+  cases=""
+  if [ $kind = timing ]; then
+    source_spef=$(corner_path "$lane_spef" slow)
+    [ -s "$source_spef" ] || { echo "FAIL  self-test: no lane SPEF at $source_spef to cut"; exit 1; }
+    lines=$(wc -l < "$source_spef")
+    head -n $((lines / 2)) "$source_spef" > $test_dir/lane_truncated.spef
+    expected[truncated]='^FAIL '
+    described[truncated]="lane SPEF cut off halfway"
+    cases="truncated split"
+
+    # The first lane net with both a port and a cell pin is dropped.
+    removed=$(awk -v split_spef=$test_dir/lane_split.spef '
+      BEGIN { RS = ""; ORS = "\n\n" }
+      /^\*NAME_MAP/ {
+        count = split($0, map_lines, "\n")
+        for (i = 2; i <= count; i++) { split(map_lines[i], pair, " "); names[pair[1]] = pair[2] }
+      }
+      !done && /^\*D_NET/ && /\n\*P / && /\n\*I / {
+        match($0, /\n\*P [^ ]+/)
+        port = substr($0, RSTART + 4, RLENGTH - 4)
+        print (port in names ? names[port] : port)
+        done = 1
+        next
+      }
+      { print > split_spef }
+    ' "$source_spef")
+    [ -n "$removed" ] || { echo "FAIL  self-test: no boundary net found in $source_spef"; exit 1; }
+    expected[split]='^FAIL  partial/'
+    described[split]="lane part of net $removed removed"
+    wait_for_slot
+    run_session lockstep slow $test_dir/lane_truncated.spef $test_dir/timing.truncated.log &
+    wait_for_slot
+    run_session lockstep slow $test_dir/lane_split.spef $test_dir/timing.split.log &
+    wait
+  else
+    expected[limits]='^FAIL '
+    described[limits]="limits tightened"
+    cases=limits
+    FLAT_SELF_TEST=1 run_session lockstep slow "$lane_spef" $test_dir/clocks.limits.log
+  fi
+
+  missed=""
+  for case in $cases; do
+    log=$test_dir/$kind.$case.log
+    echo "self-test $case: ${described[$case]}"
+    grep -E '^(PASS|FAIL|note|info|N/A) ' $log
+    if [ "$(cat $log.status)" = 0 ] || ! grep -qE "${expected[$case]}" $log; then
+      missed="$missed $case"
+    fi
+  done
+  if [ -n "$missed" ]; then
+    echo "SELF-TEST FAIL: $kind check passed a bad input:$missed"
+    exit 1
+  fi
+  echo "SELF-TEST PASS: $kind check failed on each bad input ($cases)"
+  exit 0
+fi
+
+# ##############################################################################
+# Mode and corner sessions
+# ##############################################################################
 for mode in $modes; do
   for corner in $corners; do
-    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
-      wait -n
-    done
-    run_session $mode $corner &
+    wait_for_slot
+    run_session $mode $corner "$lane_spef" $log_dir/$kind.$mode.$corner.log &
   done
 done
 wait
@@ -148,15 +204,6 @@ for mode in $modes; do
     fi
   done
 done
-
-if [ $self_test = 1 ]; then
-  if [ -n "$failed" ] && grep -qE '^FAIL ' $log_dir/$kind.lockstep.slow.log; then
-    echo "SELF-TEST PASS: $kind check failed on its bad input"
-    exit 0
-  fi
-  echo "SELF-TEST FAIL: $kind check passed a bad input"
-  exit 1
-fi
 
 if [ -n "$failed" ]; then
   echo "FLAT ${kind^^} FAIL:$failed"

@@ -93,14 +93,17 @@ if {![item [expr {[llength $lanes] == $lane_count}] lanes/$label \
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
+# The top SPEF must be read before the lanes'. A lane read with -path adds
+# its part of a boundary net to the network that the top's part opened on
+# the top net, and a top read after the lanes would clear those parts again.
 # The reader only warns on a name that it cannot place, so its messages are
 # captured and any such name fails the run.
 sta::redirect_string_begin
 set spef_error [catch {
+  read_spef [dict get $inputs top_spef]
   foreach lane $lanes {
     read_spef -path $lane [dict get $inputs lane_spef]
   }
-  read_spef [dict get $inputs top_spef]
 } spef_message]
 set spef_messages [sta::redirect_string_end]
 item [expr {!$spef_error}] spef_read/$label [expr {$spef_error ? "read failed: $spef_message" : "lane SPEF on $lane_count instances, top SPEF"}]
@@ -152,21 +155,21 @@ foreach line [split $annotation "\n"] {
 item [expr {![llength $loaded_unannotated]}] annotated/$label \
   "[llength $loaded_unannotated] loaded nets without parasitics[expr {[llength $loaded_unannotated] ? ", first [lindex $loaded_unannotated 0]" : ""}]"
 
-# A net that crosses a lane boundary has its wire in two SPEF files, and the
-# report lists the loads on the far side as missing from the driver's part.
-# Only that split is accepted.
-set boundary 0
+# A net that crosses a lane boundary has its wire in both SPEF files. Where
+# either part is missing, the report lists the loads that the driver's wire
+# does not reach.
+set boundary {}
 set inside {}
 dict for {driver loads} $partial {
   set crossing 1
   foreach load $loads {
     if {[level_of $load] eq [level_of $driver]} { set crossing 0 }
   }
-  if {$crossing} { incr boundary } else { lappend inside $driver }
+  if {$crossing} { lappend boundary $driver } else { lappend inside $driver }
 }
-item [expr {![llength $inside]}] partial/$label \
-  "[llength $inside] nets missing loads within one level, $boundary split at a lane boundary"
-foreach driver [lrange $inside 0 4] { note "missing loads: $driver -> [lrange [dict get $partial $driver] 0 2]" }
+item [expr {![dict size $partial]}] partial/$label \
+  "[llength $inside] nets missing loads within one level, [llength $boundary] missing a side at a lane boundary"
+foreach driver [lrange [concat $inside $boundary] 0 4] { note "missing loads: $driver -> [lrange [dict get $partial $driver] 0 2]" }
 
 # ------------------------------------------------------------------------------
 # Mode constraints
