@@ -62,12 +62,12 @@ DR-10  high    At 52% over top cells and SRAMs only, the     Utilization as Open
                um wide fail-log SRAM.
 DR-11  medium  The top's M8 and M9 supply mesh lies outside  The top grid ends at M7 with supply pins on   scripts/check_floorplan.tcl
                its M1 to M7 layers.                          M7 straps over the whole die.                 for the supply layers. Top IR
-                                                                                                           drop within 2%: 0.98% in run
-                                                                                                           r15.
+                                                                                                           drop within 2%: 0.97% in run
+                                                                                                           r21.
 DR-12  low     The clock chain with RVT cells gives about    LVT clock cells, 500 ps budget.               scripts/flat_check.sh clocks.
-               530 ps of core_clk insertion against the 500                                                Open: 641.3 ps at SS across
-               ps plan.                                                                                    both levels in run r15, an
-                                                                                                           estimated 620.7 ps in r19.
+               530 ps of core_clk insertion against the 500                                                Open: 621.0 ps at SS across
+               ps plan.                                                                                    both levels in run r21 (r15:
+                                                                                                           641.3 ps).
 SR-1   high    With literals only, lane_clk runs one cycle   Capture, expect delay and compare run on      compare_under_stalls
                in four. A delay line moving on lane_clk      lane_clk_free with a valid bit, and
                compares row 100 with the response to row     ``pin_valid`` marks each new row for the

@@ -214,45 +214,46 @@ lane_clk   ``u_clock_mux.u_output_gate/Y`` in each lane     lane registers, dire
 ----------------------
 
 The insertion delay and skew of each clock, counted from its clock port
-across both levels, are given below for run r19 (``scripts/flat_check.sh
-clocks`` on the routed netlists and extractions of both levels; r19 is not
-yet signed off). Earliest and latest are the early and late arrivals with
-5% OCV at any register or SRAM clock pin, the mux enable flops included.
-The spread is taken between the sinks' arrivals midway between early and
-late, without the mux enable flops, and with lane_clk and sel_clk counted
-with the clock that they carry in the mode.
+across both levels, are given below for run r21, the signed-off top, with
+the lane of r09 (``scripts/flat_check.sh clocks`` on the routed netlists
+and extractions of both levels, each net across a lane boundary with both
+sides of its wire). Earliest and latest are the early and late arrivals
+with 5% OCV at any register or SRAM clock pin, the mux enable flops
+included. The spread is taken between the sinks' arrivals midway between
+early and late, without the mux enable flops, and with lane_clk and sel_clk
+counted with the clock that they carry in the mode.
 
 =========  ========  ======  ========  ======  ======  ===============================
 Clock      Mode      Corner  Earliest  Latest  Spread  Spread by group (ps)
                              (ps)      (ps)    (ps)
 =========  ========  ======  ========  ======  ======  ===============================
-core_clk   lockstep  SS      247.8     620.7   104.8   core_clk 476.8 to 581.6,
-                                                       lane_clk 523.0 to 560.3,
-                                                       sel_clk 568.7 to 569.3
-core_clk   lockstep  FF      168.4     369.2   63.1    core_clk 283.8 to 346.9,
-                                                       lane_clk 322.9 to 346.5,
-                                                       sel_clk 346.1 to 346.8
-core_clk   freerun   SS      247.8     620.7   104.8   core_clk 476.8 to 581.6
-core_clk   freerun   FF      168.4     369.1   63.1    core_clk 283.8 to 346.9
-pin_clk    freerun   SS      226.7     589.7   55.2    lane_clk 496.6 to 544.1,
-                                                       sel_clk 551.2 to 551.8
-pin_clk    freerun   FF      153.0     364.9   33.1    lane_clk 309.1 to 342.1,
-                                                       sel_clk 340.2 to 340.8
-apb_clk    both      SS      217.3     264.6   13.7    233.0 to 246.7
-apb_clk    both      FF      135.5     161.7   6.0     145.1 to 151.1
-scan_clk   shift     SS      249.1     645.6   104.8   scan_clk 499.4 to 604.3,
-                                                       lane_clk 545.7 to 583.0,
-                                                       sel_clk 591.4 to 592.0
-scan_clk   shift     FF      164.5     381.5   63.1    scan_clk 295.5 to 358.6,
-                                                       lane_clk 334.6 to 358.2,
-                                                       sel_clk 357.8 to 358.5
+core_clk   lockstep  SS      249.0     621.0   104.9   core_clk 476.9 to 581.8,
+                                                       lane_clk 529.1 to 568.8,
+                                                       sel_clk 570.7 to 571.3
+core_clk   lockstep  FF      169.1     379.5   72.8    core_clk 283.9 to 356.7,
+                                                       lane_clk 327.7 to 355.1,
+                                                       sel_clk 347.1 to 347.8
+core_clk   freerun   SS      249.0     621.0   104.9   core_clk 476.9 to 581.8
+core_clk   freerun   FF      169.1     379.5   72.8    core_clk 283.9 to 356.7
+pin_clk    freerun   SS      231.5     582.1   42.7    lane_clk 501.6 to 542.1,
+                                                       sel_clk 543.8 to 544.4
+pin_clk    freerun   FF      157.3     363.4   27.1    lane_clk 313.4 to 340.5,
+                                                       sel_clk 333.5 to 334.1
+apb_clk    both      SS      217.1     264.6   14.0    232.7 to 246.7
+apb_clk    both      FF      135.3     161.6   6.1     144.9 to 151.1
+scan_clk   shift     SS      253.8     645.8   104.9   scan_clk 499.6 to 604.5,
+                                                       lane_clk 551.8 to 591.5,
+                                                       sel_clk 593.4 to 593.9
+scan_clk   shift     FF      168.9     391.8   72.8    scan_clk 295.6 to 368.4,
+                                                       lane_clk 339.4 to 366.8,
+                                                       sel_clk 358.8 to 359.4
 =========  ========  ======  ========  ======  ======  ===============================
 
 The limits are 600 ps of core_clk insertion and 100 ps of spread in each
 domain (Dahlonega-VSE Specification, section 10). The core_clk rows at SS
-and the scan_clk row at SS miss them (section 14). In lockstep, pin_clk
-reaches only the leg-1 enable flops of the nine muxes (226.7 to 289.0 ps at
-SS).
+and the scan_clk row at SS miss them (section 14). A lane with a shallower
+tree brought the insertion to 555.6 ps at SS on a top routed without its
+repair (run r24), and is not yet signed off.
 
 4.3 Tree Construction
 ---------------------
@@ -779,37 +780,38 @@ the early check of each level at each landing, on the placed lane
 (``build/dvse_lane/4_place.odb``) and on the synthesized top
 (``build/dvse_top/1_synth.v``).
 
-The lane gives SIGNOFF PASS in run r09 and the top in run r15. The rebuilt
-views were added after those runs, and their comparison has so far run only
-against a copy of the hand-off built from the signed-off layouts.
+The lane gives SIGNOFF PASS in run r09 (again in r20) and the top in run
+r21. The committed views are those of r09 and r21, and each sign-off run
+compares them with its fresh hand-off.
 
 14. Limitations and Open Items
 ==============================
 
-Both levels have passed the sign-off command (lane r20, top r15), but the
+Both levels have passed the sign-off command (lane r20, top r21), but the
 project's own checks across both levels do not all pass, so the block is
-not yet complete against the specification. The known limitations and open items are listed below, each
-with its best figure.
+not yet complete against the specification. The known limitations and open
+items are listed below, each with its best figure.
 
 ==================================  ==========================================================
 Item                                Status
 ==================================  ==========================================================
-core_clk insertion                  620.7 ps at SS against 600 ps, at decoder slice 6's
+core_clk insertion                  621.0 ps at SS against 600 ps, at decoder slice 6's
                                     assembly registers; the lanes alone reach some 604 ps
-                                    (r19, 641.3 ps in r15)
-core_clk spread across both levels  104.8 ps at SS against 100 ps, between those registers
-                                    and an SRAM clock pin, 63.1 ps at FF (r19)
-scan_clk spread in shift            104.8 ps at SS, 63.1 ps at FF (r19; 368.6 ps in r15
+                                    (r21; 641.3 ps in r15, 555.6 ps on the unsigned r24)
+core_clk spread across both levels  104.9 ps at SS against 100 ps, between those registers
+                                    and an SRAM clock pin, 72.8 ps at FF (r21)
+scan_clk spread in shift            104.9 ps at SS, 72.8 ps at FF (r21; 368.6 ps in r15
                                     before scan_clk was delayed to the APB registers)
-flat setup, lockstep SS             -23.5 ps on the AXI4-Stream inputs, whose budget counts
-                                    flat from a lane register (r19)
-flat hold, FF                       -3.1 ps from the lanes' ``cfg_rdata`` into the top's CSR,
-                                    and in shift -7.0 ps from ``scan_in`` into the lanes' CSR
-                                    read data (r19)
-timing margins                      r19 is not yet signed off; r15 passed with setup +5.9 ps
-                                    at SS and hold +3.2 ps at FF at the top, the lane with
-                                    +1.5 and +4.7 ps (r09, r20). The routed repair's
-                                    extraction equals sign-off's on the worst endpoints.
+flat setup, SS                      -60.1 ps in lockstep on the ``lane_rst`` broadcast into
+                                    lanes 0 to 3 (305 ps of slew at their pins, which the
+                                    lane's timing view does not see), and -2.8 ps in freerun
+                                    on the AXI4-Stream inputs, whose budget counts flat from
+                                    a lane register (r21)
+flat hold                           met in every mode and corner, +4.5 ps at FF (r21)
+timing margins                      the top passed with setup +9.3 ps at SS and hold +6.4 ps
+                                    at FF (r21), the lane with +1.5 and +4.7 ps (r09, r20).
+                                    The routed repair's extraction equals sign-off's on the
+                                    worst endpoints.
 SRAM model                          abstract and typical-only Liberty, so SRAM paths and the
                                     SRAM share of power and IR drop are estimates
 test clock muxes                    no glitch protection, ``scan_mode`` changes only with
@@ -822,8 +824,8 @@ surviving mutants                   five survive the benches at the two levels (
                                     Specification, section 15, to change no output
 four blocks in step                 the lanes of one block stop and restart on one edge, but
                                     nothing in the block aligns the four blocks (section 10)
-rebuilt views                       the lane's compared by its whole sign-off run (r20); the
-                                    top's are r19's (section 13)
+rebuilt views                       compared by each level's whole sign-off run (lane r20,
+                                    top r21)
 ==================================  ==========================================================
 
 The flat timing and clock items stand in ``signoff/pending`` under the

@@ -30,6 +30,10 @@ r14    top        sign-off        +2.1      0          -0.2    0         0      
 r15    top        sign-off        +5.9      0          +3.2    0         0      4,297      third ECO round; SIGNOFF PASS
 r19    top        sign-off        -15.9     -36.9      -4.3    0         0      4,232      clock both ways (620.7 ps, 104.8 ps); FAIL
 r20    lane       sign-off        +1.5      0          +4.7    0         0      2,940      hand-off configuration; SIGNOFF PASS
+r21    top        sign-off        +9.3      0          +6.4    0         0      4,253      second round on routed wires; SIGNOFF PASS
+r22    lane       sign-off        -15.6     -29.1      +3.6    0         0      2,924      stall gate at mux, -55.5 ps; lane_rst open
+r23    lane       sign-off        -7.6      -7.6       +3.6    0         0      2,924      setup after hold; lane_rst fanout open
+r24    top        routed          -         -          -       -         -      -          on r22's lane, no repair: 555.6 ps flat
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed the signed-off layouts of r15 (top) and r09 (lane)

@@ -12,7 +12,7 @@ top (`dvse_top`) that holds all 17 SRAMs. It runs in three modes on one layout:
 lockstep (lanes on core_clk), freerun (lanes on the board's pin_clk) and scan
 shift.
 
-![Routed top level without fill, run r19](doc/images/dvse_top_r19_routed.png)
+![Routed top level without fill, run r21](doc/images/dvse_top_r21_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering tests are in
@@ -22,30 +22,28 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 Both levels are signed off by the sign-off command, and the block is not
 yet complete against the specification, because the project's own checks
-across both levels miss the clock and flat timing targets (open items
-below).
+across both levels miss the clock insertion and spread targets and flat
+setup at SS (open items below).
 
 * The lane (`dvse_lane`): SIGNOFF PASS, first in run r09 and again in run
   r20 under its present configuration (lane testbench, project faults and
   the committed hand-off views), with setup +1.5 ps and hold +4.7 ps at the
-  worst corners, DRC and LVS clean and 0.26% IR drop. Its routed repair
-  reproduces r09's database byte for byte under the routed-repair script of
-  commit 4697f90.
-* The top (`dvse_top`): SIGNOFF PASS in run r15 (flow of commit 7cda937),
-  29 checks passed, with setup +5.9 ps at SS and hold +3.2 ps at FF at the
-  worst, DRC and LVS clean and 0.98% IR drop.
-* Run r19 repeats the top's routed repair with the flow of commit be18075
-  and the session list of this commit: the core_clk trunk rerouted on M6
-  and M7, the top's clock leaves balanced both ways to the lanes' mean
-  register arrival, scan_clk delayed to the APB registers in shift, and the
-  constraints read on the extracted wires as at sign-off. It is routed and
-  finished, and the hand-off views in `views/dvse_top` are its own. Its
-  flat clock figures improve on r15's in every domain (below). The
-  sign-off command fails it on three items that a second repair round on
-  the routed wires would take: setup -15.9 ps at SS on five AXI4-Stream
-  input paths, hold -4.3 ps at FF on one stall controller path, and slew
-  on two pins (342 and 322 ps against 320). The top's signed-off layout
-  therefore stays r15's.
+  worst corners, DRC and LVS clean and 0.26% IR drop.
+* The top (`dvse_top`): SIGNOFF PASS in run r21 (flow of commit b5f22f9,
+  hand-off views of commit b07f4cf), recorded with `--record`, with setup
+  +9.3 ps at SS and hold +6.4 ps at FF at the worst, DRC and LVS clean.
+  r21 is r19's routed repair (clock rebalanced to the lanes, trunk on M6
+  and M7, scan_clk delayed to the APB registers in shift) with a second
+  repair round on r19's routed wires. It replaces r15 as the top's
+  signed-off layout, and the hand-off views in `views/dvse_top` are its
+  own.
+* A lane with a shallower clock tree (the stall gate driven from the mux
+  output) is being closed on branch `lanetree`: it cuts the lane's
+  insertion from 301.9 to 246.4 ps at SS (r22), and a top routed on it
+  meets the 600 ps insertion limit with 555.6 ps before its routed repair
+  (r24). That lane is not yet signed off: `lane_rst` misses setup at SS
+  by 7.6 ps behind one buffer that drives 86 registers (r23), and a
+  rebuild from placement with a fanout limit is under way.
 
 The figures below come from the runs named. The runs are recorded in
 `runs/` and listed in `runs/runs.rst`; the sign-off summaries are in
@@ -76,23 +74,24 @@ run that gave it.
 | Lane clock latency, SS | informative | 312 ps | r09 |
 | Lane DRC and LVS | clean | clean | r09 |
 | Lane static IR drop | 1% | 0.26% | r09 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks (r14: one item open) | r15 |
-| Top setup, lockstep SS | 0 ps | +5.9 ps (r13: -38.3 ps on 46 endpoints) | r15 |
-| Top hold, lockstep FF / TT | 0 ps | +3.3 / +14.0 ps (r13: -12.4 / -2.7 ps) | r15 |
-| Top hold, shift FF | 0 ps | +3.2 ps, outputs met (r14: output hold -0.18 ps at `irq`) | r15 |
-| Top slew, SS | 320 ps | met (r13: 331 ps on 2 pins) | r14, r15 |
-| Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 to r15 |
-| Top clock slew, TT | 60 ps | met (r13: 64.1 ps on 22 pins) | r14, r15 |
-| core_clk insertion across both levels, SS | 600 ps | 620.7 ps (r15: 641.3 ps) | r19, `scripts/flat_check.sh clocks` |
-| core_clk skew across both levels, SS / FF | 100 ps | 104.8 / 63.1 ps (r15: 121.3 / 75.8 ps) | r19, `scripts/flat_check.sh clocks` |
-| scan_clk skew across both levels, shift SS / FF | 100 ps | 104.8 / 63.1 ps (r15: 368.6 / 212.0 ps) | r19, `scripts/flat_check.sh clocks` |
-| pin_clk skew across both levels, freerun SS / FF | 100 ps | 55.2 / 33.1 ps (r15: 63.9 / 34.1 ps) | r19, `scripts/flat_check.sh clocks` |
-| apb_clk skew, SS / FF | 100 ps | 13.7 / 6.0 ps (r15: 14.4 / 6.2 ps) | r19, `scripts/flat_check.sh clocks` |
-| Flat setup / hold across both levels, lockstep; hold in shift | 0 ps | -23.5 ps (SS) / -3.1 ps (FF); -7.0 ps (FF) (r15: -9.5 / -2.2; -13.8 ps) | r19, `scripts/flat_check.sh timing` |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks (r19: slack and slew failed) | r21 |
+| Top setup, lockstep SS | 0 ps | +9.3 ps (r15: +5.9 ps; r19: -15.9 ps) | r21 |
+| Top hold, lockstep FF / TT | 0 ps | +6.4 / +14.7 ps (r15: +3.3 / +14.0 ps) | r21 |
+| Top hold, shift FF | 0 ps | +6.4 ps (r15: +3.2 ps) | r21 |
+| Top slew, SS | 320 ps | met (r19: 342 ps on 2 pins) | r21 |
+| Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 to r21 |
+| Top clock slew, TT | 60 ps | met (r13: 64.1 ps on 22 pins) | r14 to r21 |
+| core_clk insertion across both levels, SS | 600 ps | 621.0 ps (r15: 641.3 ps); 555.6 ps on the new lane before the routed repair (r24, not signed off) | r21, `scripts/flat_check.sh clocks` |
+| core_clk skew across both levels, SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 121.3 / 75.8 ps) | r21, `scripts/flat_check.sh clocks` |
+| scan_clk skew across both levels, shift SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 368.6 / 212.0 ps) | r21, `scripts/flat_check.sh clocks` |
+| pin_clk skew across both levels, freerun SS / FF | 100 ps | 42.7 / 27.1 ps | r21, `scripts/flat_check.sh clocks` |
+| apb_clk skew, SS / FF | 100 ps | 14.0 / 6.1 ps | r21, `scripts/flat_check.sh clocks` |
+| Flat setup across both levels, SS, lockstep / freerun | 0 ps | -60.1 ps (`lane_rst` broadcast) / -2.8 ps (AXI4-Stream inputs) | r21, `scripts/flat_check.sh timing` |
+| Flat hold across both levels, every mode, FF | 0 ps | +4.5 ps (r19: -3.1 ps, shift -7.0 ps, read with boundary nets split) | r21, `scripts/flat_check.sh timing` |
 | Routed repair's extraction against sign-off's, worst 100 endpoints | informative | 0.00 ps on every endpoint, both levels, SS and FF | r15 and r09 layouts, `scripts/eco_correlation.tcl` |
-| Top DRC, LVS | clean | clean | r11 to r15 |
-| Top static IR drop | 2% | 0.98% | r15 |
-| Top power, workload | informative | 180.7 mW | r15 |
+| Top DRC, LVS | clean | clean | r11 to r21 |
+| Top static IR drop | 2% | 0.97% (r15: 0.98%) | r21 |
+| Top power, workload | informative | 180.7 mW | r15, r21 |
 | Static drop per rail at 0.63 V and 4 mW per SRAM, lane + top (estimate) | 1% + 2% = 3% | VDD 0.32% + 1.20% = 1.52%, VSS 0.29% + 0.96% = 1.25% | r17, `scripts/ir_map.tcl` |
 | Power by level, workload | informative | lane 6.52 mW each, top cells 6.64 mW, SRAMs 121.68 mW (Liberty and 4 mW each) | r17, `scripts/power_split.tcl` |
 | Power by domain, workload | informative | lane_clk 48.61, core_clk 9.76 and SRAMs 121.68, pin_clk 0.15, apb_clk 0.02 mW | r17 |
@@ -108,47 +107,38 @@ run that gave it.
 
 The open items are these:
 
-* The top's run r19 fails sign-off on setup (-15.9 ps, 5 endpoints), hold
-  (-4.3 ps, 1 endpoint) and slew (2 pins); its second repair round, which
-  was to repair these on the routed wires, stopped in its clock repair on
-  a removed object, and runs next without the clock repair.
-* core_clk insertion is over 600 ps at SS across both levels: 620.7 ps in
-  r19 (641.3 ps in r15), at decoder slice 6's assembly registers, whose
+* core_clk insertion is over 600 ps at SS across both levels: 621.0 ps in
+  r21 (641.3 ps in r15), at decoder slice 6's assembly registers, whose
   gated tree has no delay buffer left to pass. The lanes alone reach some
-  598 ps (lane_clk) and 604 ps (their core_clk registers) late, because
-  the top's trunk takes 223 ps against 170 budgeted and the lane's own
-  tree carries some 100 ps of balancing delay (Dahlonega-VSE
-  Specification, section 12). Routing the trunk on M6 and M7 gained
-  nothing measurable, and the kit's width rules bar a wide trunk. A study
-  at the lane's tree stage cut the lane's insertion by 53 ps with the stall
-  gate taken off the gates' tree (run r20's record); it needs a lane
-  rebuild, and the top's after it.
-* The spreads across both levels at SS are 104.8 ps against 100 ps for
-  core_clk in lockstep and for scan_clk in shift (r19; 121.3 and 368.6 ps
-  in r15), between decoder slice 6's assembly registers and an SRAM clock
-  pin. The routed repair's second round, which balances the leaves again
-  on the routed wires, stopped on a removed object after shortening the
-  sel_clk chain, and was dropped from the session list until that is
-  cured.
-* Flat timing across both levels (r19): setup -23.5 ps at SS on the
-  AXI4-Stream inputs, whose budget counts flat from a lane register, with
-  six hold buffers on the path; hold -3.1 ps at FF from the lanes'
-  `cfg_rdata` into the top's CSR; hold -7.0 ps in shift at FF from
-  `scan_in` into the lanes' CSR read data (r15: -9.5, -2.2 and -13.8 ps).
-  The Dahlonega-VSE Specification, section 10, now says a port path must
-  meet its budget in both readings.
-* Setup at SS (+5.9 ps) and hold at FF (+3.2 ps) passed r15 with little
-  to spare. The routed repair's extraction equals sign-off's on the worst
-  100 endpoints of both levels; the gaps seen before came from reading the
-  constraints ahead of the parasitics, which chose other port reference
-  registers (r19 reads them after, as sign-off does). r19's repair kept 15
-  ps of hold margin and 10 ps of setup margin.
-* The committed hand-off views (`views/`) are those of r09 (lane) and r19
+  604 ps late. The cure is the lane's shallower tree on branch `lanetree`
+  (r22: -55.5 ps of lane insertion), with which a top routed without its
+  repair read 555.6 ps (r24); it needs the lane signed off and the top
+  rebuilt and repaired on it.
+* The spreads across both levels at SS are 104.9 ps against 100 ps for
+  core_clk in lockstep and for scan_clk in shift (r21), between decoder
+  slice 6's assembly registers and an SRAM clock pin. The clock repair's
+  stop in a second round (a new buffer's name already taken) is cured on
+  branch `lanetree`, whose second round balances the leaves again.
+* Flat setup at SS misses in two places (r21). In lockstep, -60.1 ps on
+  the `lane_rst` broadcast: one top buffer drives lanes 0 to 3 with 305
+  ps of slew at their pins, and the lane's timing view holds the setup
+  check at `lane_rst` as one value, so the top's reading passes it with
+  +31.0 ps. The top needs a buffer near each lane, and the lane's inputs a
+  transition budget that the top's repair can see. In freerun, -2.8 ps on
+  the AXI4-Stream inputs, whose budget counts flat from a lane register
+  9.2 ps later than the top's reference. Flat hold passes in every mode.
+  Until run r21 the flat check read only the driver's side of the 2,982
+  nets that cross a lane boundary; the earlier flat figures (r15, r19)
+  came from that reading.
+* The lane of branch `lanetree` is not signed off: `lane_rst` misses
+  setup at SS by 7.6 ps (r23), which a fanout limit at placement is to
+  cure.
+* The committed hand-off views (`views/`) are those of r09 (lane) and r21
   (top); the release (`signoff run --release`, and `make signoff` from a
   clean checkout) waits for the items above.
-* The lane's routed repair keeps the route guides that each of its four
-  sessions copies; its signed-off result was routed with them, and removing
-  them would change what the incremental global route reads.
+* The lane's routed repair on `main` keeps the route guides that each of
+  its four sessions copies, since its signed-off result was routed with
+  them; the lane of branch `lanetree` removes them.
 * Five mutants survive the benches at the two levels (lane 7 and 13, top
   18, 100 and 103). Dahlonega-VSE Specification, section 15, argues that
   each changes no output, top 18 only at the specified clocks, but the
