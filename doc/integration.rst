@@ -808,6 +808,9 @@ flat setup, SS                      -60.1 ps in lockstep on the ``lane_rst`` bro
                                     on the AXI4-Stream inputs, whose budget counts flat from
                                     a lane register (r21)
 flat hold                           met in every mode and corner, +4.5 ps at FF (r21)
+lane input slew                     no limit in the lane's timing view, so unchecked at the top:
+                                    568 lane pins over 80 ps at SS in r21, ``lane_rst`` 305 ps,
+                                    chained ``scan_in`` pins up to 1.87 ns
 timing margins                      the top passed with setup +9.3 ps at SS and hold +6.4 ps
                                     at FF (r21), the lane with +1.5 and +4.7 ps (r09, r20).
                                     The routed repair's extraction equals sign-off's on the

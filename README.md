@@ -130,6 +130,13 @@ The open items are these:
   Until run r21 the flat check read only the driver's side of the 2,982
   nets that cross a lane boundary; the earlier flat figures (r15, r19)
   came from that reading.
+* The slew at the lanes' input pins has no limit in the lane's timing
+  view, so neither the top's repair nor its sign-off checks it there. On
+  r21 at SS, 568 lane pins are over 80 ps, among them `lane_rst` (305 ps)
+  and the chained `scan_in` pins (up to 1.87 ns at the end of long wires
+  from repair buffers). Branch `lanetree` writes an 80 ps transition limit
+  on every data input of the lane's views (commit f3fcfee), for the next
+  top rebuild to meet.
 * The lane of branch `lanetree` is not signed off: `lane_rst` misses
   setup at SS by 7.6 ps (r23), which a fanout limit at placement is to
   cure.
