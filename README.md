@@ -41,9 +41,10 @@ setup at SS (open items below).
   output) is being closed on branch `lanetree`: it cuts the lane's
   insertion from 301.9 to 246.4 ps at SS (r22), and a top routed on it
   meets the 600 ps insertion limit with 555.6 ps before its routed repair
-  (r24). That lane is not yet signed off: `lane_rst` misses setup at SS
-  by 7.6 ps behind one buffer that drives 86 registers (r23), and a
-  rebuild from placement with a fanout limit is under way.
+  (r24). That lane is not yet signed off. Rebuilt from placement with a
+  fanout limit (r25), it meets setup (+9.5 ps) and hold (+4.0 ps) but
+  leaves 19 pins at up to 328.6 ps of slew against 320; its next run
+  repairs slew with a margin after the hold sessions.
 
 The figures below come from the runs named. The runs are recorded in
 `runs/` and listed in `runs/runs.rst`; the sign-off summaries are in
@@ -137,9 +138,9 @@ The open items are these:
   from repair buffers). Branch `lanetree` writes an 80 ps transition limit
   on every data input of the lane's views (commit f3fcfee), for the next
   top rebuild to meet.
-* The lane of branch `lanetree` is not signed off: `lane_rst` misses
-  setup at SS by 7.6 ps (r23), which a fanout limit at placement is to
-  cure.
+* The lane of branch `lanetree` is not signed off: `lane_rst` missed
+  setup at SS by 7.6 ps (r23), which a fanout limit at placement cured
+  (r25), and 19 pins are now 8.6 ps over the slew limit (r25).
 * The committed hand-off views (`views/`) are those of r09 (lane) and r21
   (top); the release (`signoff run --release`, and `make signoff` from a
   clean checkout) waits for the items above.
