@@ -35,6 +35,7 @@ r22    lane       sign-off        -15.6     -29.1      +3.6    0         0      
 r23    lane       sign-off        -7.6      -7.6       +3.6    0         0      2,924      setup after hold; lane_rst fanout open
 r24    top        routed          -         -          -       -         -      -          on r22's lane, no repair: 555.6 ps flat
 r25    lane       sign-off        +9.5      0          +4.0    0         0      2,935      fanout limit 32; slack met, slew 328.6 ps
+r26    lane       sign-off        +10.8     0          +4.4    0         0      2,939      slew margin after hold; SIGNOFF PASS
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed the signed-off layouts of r15 (top) and r09 (lane)
