@@ -113,8 +113,8 @@ The open items are these:
   gated tree has no delay buffer left to pass. The lanes alone reach some
   604 ps late. The cure is the lane's shallower tree on branch `lanetree`
   (r22: -55.5 ps of lane insertion), with which a top routed without its
-  repair read 555.6 ps (r24); it needs the lane signed off and the top
-  rebuilt and repaired on it.
+  repair read 555.6 ps (r24); the lane now passes sign-off on the branch
+  (r26), and the top has to be rebuilt and repaired on it.
 * The spreads across both levels at SS are 104.9 ps against 100 ps for
   core_clk in lockstep and for scan_clk in shift (r21), between decoder
   slice 6's assembly registers and an SRAM clock pin. The clock repair's
