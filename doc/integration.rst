@@ -835,3 +835,15 @@ The flat timing and clock items stand in ``signoff/pending`` under the
 project's own checks (``scripts/flat_check.sh timing`` and
 ``scripts/flat_check.sh clocks``). A closure run is expected to replace the
 figures of sections 4.2 and 14.
+
+The next layout is on branch ``lanetree`` and is not signed off. Its lane
+(run r26, recorded in r27) has 247.8 ps of insertion at SS against r09's
+301.9 ps and limits the transition at its data inputs to 80 ps in its
+timing views. Its top (run r29, with the clock gates moved to their
+registers before the tree is built) reads, across both levels, 582.3 ps of
+core_clk insertion at SS, a core_clk spread of 114.7 ps at SS (early SRAM
+clock pins) and 67.7 ps at FF, pin_clk 37.2 ps, apb_clk 2.9 ps, flat setup
+-39.9 ps at SS (``lane_rst``) and flat hold -22.0 ps in shift at FF
+between the two legs of a lane's clock mux; its sign-off timing misses
+setup by 17.4 ps on the AXI4-Stream inputs and clock slew at TT on five
+registers. The records are ``runs/r27`` to ``runs/r29``.

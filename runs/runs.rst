@@ -36,6 +36,9 @@ r23    lane       sign-off        -7.6      -7.6       +3.6    0         0      
 r24    top        routed          -         -          -       -         -      -          on r22's lane, no repair: 555.6 ps flat
 r25    lane       sign-off        +9.5      0          +4.0    0         0      2,935      fanout limit 32; slack met, slew 328.6 ps
 r26    lane       sign-off        +10.8     0          +4.4    0         0      2,939      slew margin after hold; SIGNOFF PASS
+r27    lane       sign-off        +10.8     0          +4.4    0         0      2,939      r26 recorded; clean rebuild byte-identical
+r28    top        global route    -163.1    -2,733     -       0         -      -          gates far from registers: 716 ps; stopped
+r29    top        timing groups   -17.4     -33.6      +3.4    0         -      -          gates at registers: 582.3 ps; AXI setup open
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed the signed-off layouts of r15 (top) and r09 (lane)

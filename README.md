@@ -37,14 +37,23 @@ setup at SS (open items below).
   repair round on r19's routed wires. It replaces r15 as the top's
   signed-off layout, and the hand-off views in `views/dvse_top` are its
   own.
-* A lane with a shallower clock tree (the stall gate driven from the mux
-  output) is being closed on branch `lanetree`: it cuts the lane's
-  insertion from 301.9 to 246.4 ps at SS (r22), and a top routed on it
-  meets the 600 ps insertion limit with 555.6 ps before its routed repair
-  (r24). Rebuilt from placement with a fanout limit (r25) and with slew
-  repaired with a margin after the hold sessions, that lane gives SIGNOFF
-  PASS on the branch (r26: setup +10.8 ps, hold +4.4 ps, not recorded);
-  the top has not yet been rebuilt on it, so main keeps r09's lane.
+* Branch `lanetree` carries the next layout of both levels. Its lane (the
+  stall gate driven from the mux output) gives SIGNOFF PASS in run r26,
+  recorded with `--record` on the branch (r27: setup +10.8 ps, hold +4.4
+  ps, 301.9 to 247.8 ps of lane insertion at SS), and rebuilt from a clean
+  checkout it came out byte for byte the same. The branch's top (r29:
+  clock gates moved to their registers before the tree is built) meets
+  the 600 ps insertion limit across both levels for the first time (582.3
+  ps at SS), but is not signed off: its sign-off timing reads setup -17.4
+  ps at SS on two AXI4-Stream input paths, and core_clk spreads over 114.7
+  ps at SS from the bank SRAMs' clock pins, and 81.8 ps of clock slew at
+  TT on five CSR registers fails its clock check (r29). Three runs on the
+  branch answer these and were not finished when this README was written:
+  r30 (a hold repair of single pins), r31 (the SRAM clock pins delayed
+  into the window) and r32 (a third repair round that takes surplus hold
+  buffers off setup-short paths and gives slow clock pins a leaf buffer of
+  their own). Until a top on the branch passes, main keeps r09's lane and
+  r21's top.
 
 The figures below come from the runs named. The runs are recorded in
 `runs/` and listed in `runs/runs.rst`; the sign-off summaries are in
@@ -82,13 +91,13 @@ run that gave it.
 | Top slew, SS | 320 ps | met (r19: 342 ps on 2 pins) | r21 |
 | Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 to r21 |
 | Top clock slew, TT | 60 ps | met (r13: 64.1 ps on 22 pins) | r14 to r21 |
-| core_clk insertion across both levels, SS | 600 ps | 621.0 ps (r15: 641.3 ps); 555.6 ps on the new lane before the routed repair (r24, not signed off) | r21, `scripts/flat_check.sh clocks` |
-| core_clk skew across both levels, SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 121.3 / 75.8 ps) | r21, `scripts/flat_check.sh clocks` |
-| scan_clk skew across both levels, shift SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 368.6 / 212.0 ps) | r21, `scripts/flat_check.sh clocks` |
-| pin_clk skew across both levels, freerun SS / FF | 100 ps | 42.7 / 27.1 ps | r21, `scripts/flat_check.sh clocks` |
-| apb_clk skew, SS / FF | 100 ps | 14.0 / 6.1 ps | r21, `scripts/flat_check.sh clocks` |
-| Flat setup across both levels, SS, lockstep / freerun | 0 ps | -60.1 ps (`lane_rst` broadcast) / -2.8 ps (AXI4-Stream inputs) | r21, `scripts/flat_check.sh timing` |
-| Flat hold across both levels, every mode, FF | 0 ps | +4.5 ps (r19: -3.1 ps, shift -7.0 ps, read with boundary nets split) | r21, `scripts/flat_check.sh timing` |
+| core_clk insertion across both levels, SS | 600 ps | 621.0 ps (r15: 641.3 ps); 582.3 ps on branch `lanetree` (r29, not signed off) | r21, r29, `scripts/flat_check.sh clocks` |
+| core_clk skew across both levels, SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 121.3 / 75.8 ps); r29: 114.7 / 67.7 ps | r21, r29, `scripts/flat_check.sh clocks` |
+| scan_clk skew across both levels, shift SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 368.6 / 212.0 ps); r29: 114.7 / 67.7 ps | r21, r29, `scripts/flat_check.sh clocks` |
+| pin_clk skew across both levels, freerun SS / FF | 100 ps | 42.7 / 27.1 ps; r29: 37.2 / 23.6 ps | r21, r29, `scripts/flat_check.sh clocks` |
+| apb_clk skew, SS / FF | 100 ps | 14.0 / 6.1 ps; r29: 2.9 / 3.2 ps | r21, r29, `scripts/flat_check.sh clocks` |
+| Flat setup across both levels, SS, lockstep / freerun | 0 ps | -60.1 ps (`lane_rst` broadcast) / -2.8 ps (AXI4-Stream inputs); r29: -39.9 / -24.5 ps | r21, r29, `scripts/flat_check.sh timing` |
+| Flat hold across both levels, every mode, FF | 0 ps | +4.5 ps (r19: -3.1 ps, shift -7.0 ps, read with boundary nets split); r29: +3.4 ps, shift -22.0 ps | r21, r29, `scripts/flat_check.sh timing` |
 | Routed repair's extraction against sign-off's, worst 100 endpoints | informative | 0.00 ps on every endpoint, both levels, SS and FF | r15 and r09 layouts, `scripts/eco_correlation.tcl` |
 | Top DRC, LVS | clean | clean | r11 to r21 |
 | Top static IR drop | 2% | 0.97% (r15: 0.98%) | r21 |
@@ -108,39 +117,38 @@ run that gave it.
 
 The open items are these:
 
-* core_clk insertion is over 600 ps at SS across both levels: 621.0 ps in
-  r21 (641.3 ps in r15), at decoder slice 6's assembly registers, whose
-  gated tree has no delay buffer left to pass. The lanes alone reach some
-  604 ps late. The cure is the lane's shallower tree on branch `lanetree`
-  (r22: -55.5 ps of lane insertion), with which a top routed without its
-  repair read 555.6 ps (r24); the lane now passes sign-off on the branch
-  (r26), and the top has to be rebuilt and repaired on it.
-* The spreads across both levels at SS are 104.9 ps against 100 ps for
-  core_clk in lockstep and for scan_clk in shift (r21), between decoder
-  slice 6's assembly registers and an SRAM clock pin. The clock repair's
-  stop in a second round (a new buffer's name already taken) is cured on
-  branch `lanetree`, whose second round balances the leaves again.
-* Flat setup at SS misses in two places (r21). In lockstep, -60.1 ps on
-  the `lane_rst` broadcast: one top buffer drives lanes 0 to 3 with 305
-  ps of slew at their pins, and the lane's timing view holds the setup
-  check at `lane_rst` as one value, so the top's reading passes it with
-  +31.0 ps. The top needs a buffer near each lane, and the lane's inputs a
-  transition budget that the top's repair can see. In freerun, -2.8 ps on
-  the AXI4-Stream inputs, whose budget counts flat from a lane register
-  9.2 ps later than the top's reference. Flat hold passes in every mode.
-  Until run r21 the flat check read only the driver's side of the 2,982
-  nets that cross a lane boundary; the earlier flat figures (r15, r19)
-  came from that reading.
-* The slew at the lanes' input pins has no limit in the lane's timing
-  view, so neither the top's repair nor its sign-off checks it there. On
-  r21 at SS, 568 lane pins are over 80 ps, among them `lane_rst` (305 ps)
-  and the chained `scan_in` pins (up to 1.87 ns at the end of long wires
-  from repair buffers). Branch `lanetree` writes an 80 ps transition limit
-  on every data input of the lane's views (commit f3fcfee), for the next
-  top rebuild to meet.
-* The lane of branch `lanetree` passes sign-off (r26) after a fanout
-  limit at placement (r25) and a slew margin in its last setup session;
-  the top must now be rebuilt and repaired on it, and the branch merged.
+* core_clk insertion across both levels is 621.0 ps at SS on main's
+  signed-off layout (r21) against 600 ps. On branch `lanetree` the top of
+  r29 meets it with 582.3 ps: the lane's shallower tree takes 54 ps off
+  the lanes' insertion, and the top's clock gates, which global placement
+  had left up to 136 um from their registers (the ingest's two gates set
+  the latency that the tree builder balanced the rest of core_clk to),
+  move to their registers before the tree is built (r28, r29).
+* The core_clk spread across both levels at SS is 104.9 ps on r21 and
+  114.7 ps on r29 against 100 ps (scan_clk in shift alike; 67.7 ps at FF).
+  On r29 its early end is the SRAM clock pins (from 428.8 ps), which the
+  clock repair's delays ahead of the bank pairs' read gates left behind
+  their registers; run r31 on the branch delays them into the window
+  (`flow/sram_clock.tcl`).
+* The top of r29 is not signed off: its sign-off timing reads setup -17.4
+  ps at SS in lockstep and freerun on `s_axis_tdata[57]` into the ingest's
+  beat counters, whose path carries eight hold buffers (145 ps at SS)
+  while its hold at FF has 22.5 ps over the repair's margin after
+  routing, and clock slew 81.8 ps at TT (limit 60) on three CSR registers
+  83 um from their leaf buffer. Its hold at the scan input of one bank
+  pair register stayed at -4.8 ps through the resizer's hold repair, which
+  run r30 buffers alone (`flow/pin_hold.tcl`); sign-off read that hold at
+  +3.4 ps after the last routing. The branch's third repair round (commit
+  948ee49, run r32) takes on the setup and the slew.
+* Flat timing across both levels misses on r21 (setup -60.1 ps on the
+  `lane_rst` broadcast in lockstep, -2.8 ps on the AXI4-Stream inputs in
+  freerun) and on r29: setup -39.9 ps on `lane_rst` (its slew at the lane
+  pins now within the lanes' 80 ps input limit, but 343 ps of broadcast
+  through ten repair buffers to lane 0), -24.5 ps on `cfg_wdata` into lane
+  0's CSR, -21.4 ps on the AXI4-Stream inputs, and hold -22.0 ps at FF in
+  shift between the two legs of a lane's clock mux, whose clock pins the
+  top's core and pin trunks reach at different times when both carry
+  scan_clk. Flat hold in lockstep and freerun passes (+3.4 ps).
 * The committed hand-off views (`views/`) are those of r09 (lane) and r21
   (top); the release (`signoff run --release`, and `make signoff` from a
   clean checkout) waits for the items above.
