@@ -129,13 +129,18 @@ read:
   list no longer has.
 
 A third repair round on the second's routed wires answers both misses
-(commit 948ee49, not yet run end to end): a survey of the hold buffers at
-FF, a trim at SS that takes off the hold buffers of setup-short paths
-that the survey shows beyond the hold margin (on r29's routed database it
-took seven off the AXI4-Stream paths and read ``beat_count_one`` from
--17.45 to -9.53 ps on its estimate), leaf copies for the clock pins over
-the split limit (two copies for the five pins), pin-hold sessions, and a
-last routing. The pictures of r29 (routed without fill, the core_clk,
-pin_clk and scan_clk trees, and the global-route congestion map) are in
-``doc/images`` (``dvse_top_r29_*.png``, ``scripts/layout_pictures.sh
---run r29``).
+(commits 948ee49 and f2f124b): a survey of the hold buffers at FF, a trim
+at SS that takes off the hold buffers at the head of setup-short paths
+that the survey shows beyond the hold margin, leaf copies for the clock
+pins over the split limit, pin-hold sessions, and a last routing. On
+r29's routed database, run session by session, the trim took 14 hold
+buffers off the AXI4-Stream paths (140.8 ps at FF over several ports'
+runs, each within its own survey) and read ``beat_count_one`` from
+-17.45 to +11.00 ps and ``beat_count_zero`` at +12.28 ps on its estimate;
+a first version that charged every buffer of a path ran out of allowance
+on the buffers after the ports merge and reached -9.53 ps. The slew
+session put the five pins on two leaf copies.
+
+The pictures of r29 (routed without fill, the core_clk, pin_clk and
+scan_clk trees, and the global-route congestion map) are in ``doc/images``
+(``dvse_top_r29_*.png``, ``scripts/layout_pictures.sh --run r29``).

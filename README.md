@@ -139,7 +139,7 @@ The open items are these:
   pair register stayed at -4.8 ps through the resizer's hold repair, which
   run r30 buffers alone (`flow/pin_hold.tcl`); sign-off read that hold at
   +3.4 ps after the last routing. The branch's third repair round (commit
-  948ee49, run r32) takes on the setup and the slew.
+  948ee49 and f2f124b, run r32) takes on the setup and the slew.
 * Flat timing across both levels misses on r21 (setup -60.1 ps on the
   `lane_rst` broadcast in lockstep, -2.8 ps on the AXI4-Stream inputs in
   freerun) and on r29: setup -39.9 ps on `lane_rst` (its slew at the lane
