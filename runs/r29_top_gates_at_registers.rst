@@ -95,8 +95,13 @@ ps). The last repair buffer ahead of lane 0 drives it with 29.4 ps of slew
 (r21: 305 ps at the pin), but the broadcast takes 343 ps from the
 register's output to lane 0's pin through ten repair buffers, and the lane
 404 ps from its pin to the fail register, against a setup check that the
-lane's timing view holds as one value at the pin. Then come ``cfg_wdata``
-into lane 0's CSR (-24.5 ps), ``s_axis_tdata`` into the ingest's beat
+lane's timing view holds as one value at the pin. The top's sign-off
+reading of the same path is +1.66 ps. The lane's views are written with
+the clocks alone (``constraints/dvse_lane.views.sdc``), without the 5%
+early and late derates that the lane's own constraints and the flat check
+apply, and those derates on the lane's 403 ps of data path and 248 ps of
+clock make some 31 ps of the 41.6 ps between the two readings. Then come
+``cfg_wdata`` into lane 0's CSR (-24.5 ps), ``s_axis_tdata`` into the ingest's beat
 counters (-21.4 ps), ``datapath_reset`` into lane 0 (-16.4 ps) and
 ``row_push`` into a lane 0 row gate (-13.0 ps). Flat hold in shift at FF
 misses inside five lanes, between the two legs of the lane's clock mux

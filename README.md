@@ -138,7 +138,7 @@ The open items are these:
   83 um from their leaf buffer. Its hold at the scan input of one bank
   pair register stayed at -4.8 ps through the resizer's hold repair, which
   run r30 buffers alone (`flow/pin_hold.tcl`); sign-off read that hold at
-  +3.4 ps after the last routing. The branch's third repair round (commit
+  +3.4 ps after the last routing. The branch's third repair round (commits
   948ee49 and f2f124b, run r32) takes on the setup and the slew.
 * Flat timing across both levels misses on r21 (setup -60.1 ps on the
   `lane_rst` broadcast in lockstep, -2.8 ps on the AXI4-Stream inputs in
@@ -148,7 +148,13 @@ The open items are these:
   0's CSR, -21.4 ps on the AXI4-Stream inputs, and hold -22.0 ps at FF in
   shift between the two legs of a lane's clock mux, whose clock pins the
   top's core and pin trunks reach at different times when both carry
-  scan_clk. Flat hold in lockstep and freerun passes (+3.4 ps).
+  scan_clk. Flat hold in lockstep and freerun passes (+3.4 ps). The top's
+  own reading of the paths into the lanes is optimistic because the
+  lane's timing views are written without the 5% derates
+  (`constraints/dvse_lane.views.sdc` sets the clocks alone): on r29,
+  `lane_rst` reads +1.66 ps at the top and -39.9 ps flat, of which the
+  derates of the lane's 403 ps of data path and 248 ps of clock make some
+  31 ps.
 * The committed hand-off views (`views/`) are those of r09 (lane) and r21
   (top); the release (`signoff run --release`, and `make signoff` from a
   clean checkout) waits for the items above.
