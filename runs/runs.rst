@@ -39,6 +39,8 @@ r26    lane       sign-off        +10.8     0          +4.4    0         0      
 r27    lane       sign-off        +10.8     0          +4.4    0         0      2,939      r26 recorded; clean rebuild byte-identical
 r28    top        global route    -163.1    -2,733     -       0         -      -          gates far from registers: 716 ps; stopped
 r29    top        timing groups   -17.4     -33.6      +3.4    0         -      -          gates at registers: 582.3 ps; AXI setup open
+r30    top        sign-off        -15.7     -30.6      +3.4    0         0      4,451      pin hold; FAIL on AXI setup, TT clock slew
+r31    top        flat clocks     -         -          -       0         -      -          SRAM clocks delayed: every clock target met
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed the signed-off layouts of r15 (top) and r09 (lane)

@@ -47,13 +47,17 @@ setup at SS (open items below).
   ps at SS), but is not signed off: its sign-off timing reads setup -17.4
   ps at SS on two AXI4-Stream input paths, and core_clk spreads over 114.7
   ps at SS from the bank SRAMs' clock pins, and 81.8 ps of clock slew at
-  TT on five CSR registers fails its clock check (r29). Three runs on the
-  branch answer these and were not finished when this README was written:
-  r30 (a hold repair of single pins), r31 (the SRAM clock pins delayed
-  into the window) and r32 (a third repair round that takes surplus hold
-  buffers off setup-short paths and gives slow clock pins a leaf buffer of
-  their own). Until a top on the branch passes, main keeps r09's lane and
-  r21's top.
+  TT on five CSR registers fails its clock check (r29). A whole sign-off
+  run on it with single hold pins buffered (r30) passed 28 checks and
+  failed on those two alone (setup -15.7 ps, slew 80.3 ps). With the SRAM
+  clock pins delayed into the window (r31), every clock target of the
+  specification is met across both levels: core_clk insertion 582.0 ps
+  at SS, spread 84.4 ps at SS and 63.8 ps at FF, scan_clk in shift 84.4
+  ps, pin_clk 37.3 ps, apb_clk 2.8 ps. Run r32 adds a third repair round
+  that takes surplus hold buffers off the setup-short AXI4-Stream paths
+  (+15.4 ps on its estimate) and gives the slow clock pins a leaf buffer of
+  their own; it was still routing when this README was written. Until a
+  top on the branch passes, main keeps r09's lane and r21's top.
 
 The figures below come from the runs named. The runs are recorded in
 `runs/` and listed in `runs/runs.rst`; the sign-off summaries are in
@@ -91,11 +95,11 @@ run that gave it.
 | Top slew, SS | 320 ps | met (r19: 342 ps on 2 pins) | r21 |
 | Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 to r21 |
 | Top clock slew, TT | 60 ps | met (r13: 64.1 ps on 22 pins) | r14 to r21 |
-| core_clk insertion across both levels, SS | 600 ps | 621.0 ps (r15: 641.3 ps); 582.3 ps on branch `lanetree` (r29, not signed off) | r21, r29, `scripts/flat_check.sh clocks` |
-| core_clk skew across both levels, SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 121.3 / 75.8 ps); r29: 114.7 / 67.7 ps | r21, r29, `scripts/flat_check.sh clocks` |
-| scan_clk skew across both levels, shift SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 368.6 / 212.0 ps); r29: 114.7 / 67.7 ps | r21, r29, `scripts/flat_check.sh clocks` |
-| pin_clk skew across both levels, freerun SS / FF | 100 ps | 42.7 / 27.1 ps; r29: 37.2 / 23.6 ps | r21, r29, `scripts/flat_check.sh clocks` |
-| apb_clk skew, SS / FF | 100 ps | 14.0 / 6.1 ps; r29: 2.9 / 3.2 ps | r21, r29, `scripts/flat_check.sh clocks` |
+| core_clk insertion across both levels, SS | 600 ps | 621.0 ps (r15: 641.3 ps); 582.0 ps on branch `lanetree` (r31, not signed off) | r21, r31, `scripts/flat_check.sh clocks` |
+| core_clk skew across both levels, SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 121.3 / 75.8 ps); r29: 114.7 / 67.7 ps; r31: 84.4 / 63.8 ps | r21, r29, r31, `scripts/flat_check.sh clocks` |
+| scan_clk skew across both levels, shift SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 368.6 / 212.0 ps); r29: 114.7 / 67.7 ps; r31: 84.4 / 63.8 ps | r21, r29, r31, `scripts/flat_check.sh clocks` |
+| pin_clk skew across both levels, freerun SS / FF | 100 ps | 42.7 / 27.1 ps; r31: 37.3 / 23.9 ps | r21, r31, `scripts/flat_check.sh clocks` |
+| apb_clk skew, SS / FF | 100 ps | 14.0 / 6.1 ps; r31: 2.8 / 3.7 ps | r21, r31, `scripts/flat_check.sh clocks` |
 | Flat setup across both levels, SS, lockstep / freerun | 0 ps | -60.1 ps (`lane_rst` broadcast) / -2.8 ps (AXI4-Stream inputs); r29: -39.9 / -24.5 ps | r21, r29, `scripts/flat_check.sh timing` |
 | Flat hold across both levels, every mode, FF | 0 ps | +4.5 ps (r19: -3.1 ps, shift -7.0 ps, read with boundary nets split); r29: +3.4 ps, shift -22.0 ps | r21, r29, `scripts/flat_check.sh timing` |
 | Routed repair's extraction against sign-off's, worst 100 endpoints | informative | 0.00 ps on every endpoint, both levels, SS and FF | r15 and r09 layouts, `scripts/eco_correlation.tcl` |
@@ -128,18 +132,18 @@ The open items are these:
   114.7 ps on r29 against 100 ps (scan_clk in shift alike; 67.7 ps at FF).
   On r29 its early end is the SRAM clock pins (from 428.8 ps), which the
   clock repair's delays ahead of the bank pairs' read gates left behind
-  their registers; run r31 on the branch delays them into the window
-  (`flow/sram_clock.tcl`).
-* The top of r29 is not signed off: its sign-off timing reads setup -17.4
-  ps at SS in lockstep and freerun on `s_axis_tdata[57]` into the ingest's
-  beat counters, whose path carries eight hold buffers (145 ps at SS)
-  while its hold at FF has 22.5 ps over the repair's margin after
-  routing, and clock slew 81.8 ps at TT (limit 60) on three CSR registers
-  83 um from their leaf buffer. Its hold at the scan input of one bank
-  pair register stayed at -4.8 ps through the resizer's hold repair, which
-  run r30 buffers alone (`flow/pin_hold.tcl`); sign-off read that hold at
-  +3.4 ps after the last routing. The branch's third repair round (commits
-  948ee49 and f2f124b, run r32) takes on the setup and the slew.
+  their registers; r31 on the branch delays them into the window
+  (`flow/sram_clock.tcl`) and reads 84.4 ps, but is not yet signed off.
+* The tops of r29 and r30 are not signed off. r30's whole sign-off run
+  fails on setup -15.7 ps at SS in lockstep and freerun on
+  `s_axis_tdata[57]` into the ingest's beat counters, whose path carries
+  eight hold buffers (145 ps at SS) while its hold at FF has 22.5 ps over
+  the repair's margin after routing, and on clock slew 80.3 ps at TT
+  (limit 60) on three CSR registers 83 um from their leaf buffer (and two
+  more). A scan input that the resizer's hold repair left at -4.8 ps is
+  buffered alone (`flow/pin_hold.tcl`, r30). The branch's third repair
+  round (commits 948ee49 to 4c47599, run r32) takes on the setup
+  (`flow/hold_trim.tcl`) and the slew (`flow/clock_slew.tcl`).
 * Flat timing across both levels misses on r21 (setup -60.1 ps on the
   `lane_rst` broadcast in lockstep, -2.8 ps on the AXI4-Stream inputs in
   freerun) and on r29: setup -39.9 ps on `lane_rst` (its slew at the lane
