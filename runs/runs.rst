@@ -41,6 +41,7 @@ r28    top        global route    -163.1    -2,733     -       0         -      
 r29    top        timing groups   -17.4     -33.6      +3.4    0         -      -          gates at registers: 582.3 ps; AXI setup open
 r30    top        sign-off        -15.7     -30.6      +3.4    0         0      4,451      pin hold; FAIL on AXI setup, TT clock slew
 r31    top        flat clocks     -         -          -       0         -      -          SRAM clocks delayed: every clock target met
+r32    top        timing groups   -1.8      -1.8       +7.1    0         0      -          third round: AXI met; cfg_wdata -1.8 ps open
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed the signed-off layouts of r15 (top) and r09 (lane)

@@ -55,9 +55,13 @@ setup at SS (open items below).
   at SS, spread 84.4 ps at SS and 63.8 ps at FF, scan_clk in shift 84.4
   ps, pin_clk 37.3 ps, apb_clk 2.8 ps. Run r32 adds a third repair round
   that takes surplus hold buffers off the setup-short AXI4-Stream paths
-  (+15.4 ps on its estimate) and gives the slow clock pins a leaf buffer of
-  their own; it was still routing when this README was written. Until a
-  top on the branch passes, main keeps r09's lane and r21's top.
+  and gives the slow clock pins a leaf buffer of their own: its clock
+  targets still pass across both levels (588.4 ps, 89.6 ps), the
+  AXI4-Stream inputs meet setup, the clock checks pass (TT slew
+  included), and the sign-off timing groups miss by 1.8 ps of setup on
+  one lane input pin (`u_lane_0/cfg_wdata[26]`). Its whole
+  sign-off run waits for the next session. Until a top on the branch
+  passes, main keeps r09's lane and r21's top.
 
 The figures below come from the runs named. The runs are recorded in
 `runs/` and listed in `runs/runs.rst`; the sign-off summaries are in
@@ -95,13 +99,13 @@ run that gave it.
 | Top slew, SS | 320 ps | met (r19: 342 ps on 2 pins) | r21 |
 | Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 to r21 |
 | Top clock slew, TT | 60 ps | met (r13: 64.1 ps on 22 pins) | r14 to r21 |
-| core_clk insertion across both levels, SS | 600 ps | 621.0 ps (r15: 641.3 ps); 582.0 ps on branch `lanetree` (r31, not signed off) | r21, r31, `scripts/flat_check.sh clocks` |
+| core_clk insertion across both levels, SS | 600 ps | 621.0 ps (r15: 641.3 ps); 582.0 / 588.4 ps on branch `lanetree` (r31 / r32, not signed off) | r21, r31, r32, `scripts/flat_check.sh clocks` |
 | core_clk skew across both levels, SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 121.3 / 75.8 ps); r29: 114.7 / 67.7 ps; r31: 84.4 / 63.8 ps | r21, r29, r31, `scripts/flat_check.sh clocks` |
 | scan_clk skew across both levels, shift SS / FF | 100 ps | 104.9 / 72.8 ps (r15: 368.6 / 212.0 ps); r29: 114.7 / 67.7 ps; r31: 84.4 / 63.8 ps | r21, r29, r31, `scripts/flat_check.sh clocks` |
 | pin_clk skew across both levels, freerun SS / FF | 100 ps | 42.7 / 27.1 ps; r31: 37.3 / 23.9 ps | r21, r31, `scripts/flat_check.sh clocks` |
 | apb_clk skew, SS / FF | 100 ps | 14.0 / 6.1 ps; r31: 2.8 / 3.7 ps | r21, r31, `scripts/flat_check.sh clocks` |
-| Flat setup across both levels, SS, lockstep / freerun | 0 ps | -60.1 ps (`lane_rst` broadcast) / -2.8 ps (AXI4-Stream inputs); r29: -39.9 / -24.5 ps | r21, r29, `scripts/flat_check.sh timing` |
-| Flat hold across both levels, every mode, FF | 0 ps | +4.5 ps (r19: -3.1 ps, shift -7.0 ps, read with boundary nets split); r29: +3.4 ps, shift -22.0 ps | r21, r29, `scripts/flat_check.sh timing` |
+| Flat setup across both levels, SS, lockstep / freerun | 0 ps | -60.1 ps (`lane_rst` broadcast) / -2.8 ps (AXI4-Stream inputs); r29: -39.9 / -24.5 ps; r32: -32.2 / -27.8 ps (paths into lane 0) | r21, r29, r32, `scripts/flat_check.sh timing` |
+| Flat hold across both levels, every mode, FF | 0 ps | +4.5 ps (r19: -3.1 ps, shift -7.0 ps, read with boundary nets split); r29: +3.4 ps, shift -22.0 ps; r32: +4.6 ps, shift -22.1 ps | r21, r29, r32, `scripts/flat_check.sh timing` |
 | Routed repair's extraction against sign-off's, worst 100 endpoints | informative | 0.00 ps on every endpoint, both levels, SS and FF | r15 and r09 layouts, `scripts/eco_correlation.tcl` |
 | Top DRC, LVS | clean | clean | r11 to r21 |
 | Top static IR drop | 2% | 0.97% (r15: 0.98%) | r21 |
@@ -134,7 +138,7 @@ The open items are these:
   clock repair's delays ahead of the bank pairs' read gates left behind
   their registers; r31 on the branch delays them into the window
   (`flow/sram_clock.tcl`) and reads 84.4 ps, but is not yet signed off.
-* The tops of r29 and r30 are not signed off. r30's whole sign-off run
+* The tops of r29 to r32 are not signed off. r30's whole sign-off run
   fails on setup -15.7 ps at SS in lockstep and freerun on
   `s_axis_tdata[57]` into the ingest's beat counters, whose path carries
   eight hold buffers (145 ps at SS) while its hold at FF has 22.5 ps over
@@ -143,7 +147,9 @@ The open items are these:
   more). A scan input that the resizer's hold repair left at -4.8 ps is
   buffered alone (`flow/pin_hold.tcl`, r30). The branch's third repair
   round (commits 948ee49 to 4c47599, run r32) takes on the setup
-  (`flow/hold_trim.tcl`) and the slew (`flow/clock_slew.tcl`).
+  (`flow/hold_trim.tcl`) and the slew (`flow/clock_slew.tcl`); on r32 the
+  sign-off timing groups read setup -1.8 ps at SS on one lane input pin,
+  `u_lane_0/cfg_wdata[26]`, and hold +7.1 ps at FF.
 * Flat timing across both levels misses on r21 (setup -60.1 ps on the
   `lane_rst` broadcast in lockstep, -2.8 ps on the AXI4-Stream inputs in
   freerun) and on r29: setup -39.9 ps on `lane_rst` (its slew at the lane
@@ -152,7 +158,11 @@ The open items are these:
   0's CSR, -21.4 ps on the AXI4-Stream inputs, and hold -22.0 ps at FF in
   shift between the two legs of a lane's clock mux, whose clock pins the
   top's core and pin trunks reach at different times when both carry
-  scan_clk. Flat hold in lockstep and freerun passes (+3.4 ps). The top's
+  scan_clk. Flat hold in lockstep and freerun passes (+3.4 ps). On r32
+  the AXI4-Stream inputs meet flat setup, and the misses are the paths
+  into lane 0 (`lane_rst` -32.2 ps, `cfg_wdata` -27.8 ps,
+  `datapath_reset` -19.2 ps, `row_push` -17.0 ps) and the same shift hold
+  (-22.1 ps). The top's
   own reading of the paths into the lanes is optimistic because the
   lane's timing views are written without the 5% derates
   (`constraints/dvse_lane.views.sdc` sets the clocks alone): on r29,
