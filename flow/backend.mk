@@ -88,8 +88,14 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/.detail_route.hash
 # ==============================================================================
 # The last misses are repaired on the routed level, one mode and corner a
 # session (MODE:CORNER:REPAIRS), each session routing what it changed
-# globally, and a last session routes the level in detail.
-ECO_SESSIONS := lockstep:slow:design+setup+hold lockstep:fast:hold freerun:fast:hold lockstep:slow:route
+# globally, and a last session routes the level in detail. The hold
+# sessions' buffers at the lane's inputs cost setup at SS, which they do not
+# see (run r22: lane_rst -15.6 ps in lockstep, rec_ready -2.8 ps in
+# freerun), so setup is repaired again in both modes at SS before routing,
+# with a design repair that leaves 15% of the slew limit free (run r25: 19
+# pins at up to 328.6 ps against 320 after the plain repair).
+ECO_SESSIONS := lockstep:slow:design+setup+hold lockstep:fast:hold freerun:fast:hold \
+                lockstep:slow:design_margin+setup freerun:slow:setup lockstep:slow:route
 
 # The top also misses hold at the typical corner across its lane boundary
 # (run r10), and in shift, where scan_clk reaches the APB registers some
@@ -114,54 +120,107 @@ ECO_SESSIONS := lockstep:slow:design+setup+hold lockstep:fast:hold freerun:fast:
 # The first round's last detailed routing moved the AXI4-Stream input paths
 # by some 26 ps of setup and two slews over the limit (run r19's sign-off),
 # so a second round repairs on the routed wires of the first, where only
-# the few nets that it changes are routed again. Its sessions leave the
-# clock alone: run r19's second round with a clock repair stopped on a
-# removed object ("invalid command name NULL") right after shortening the
-# sel_clk chain.
+# the few nets that it changes are routed again. Its clock repair balances
+# the leaves again on those wires.
+#
+# The resizer's hold repair leaves an endpoint now and then that it tried
+# and restored (run r29: a scan hop into bank pair 7's read registers at
+# -4.8 ps at FF through three hold sessions), so the second round's last
+# sessions before the routing buffer such pins one by one
+# (flow/pin_hold.tcl, REPAIRS=pin_holdN).
+#
+# The second round's clock repair puts the delay of a clock gate's leaves
+# ahead of the gate, and the bank SRAMs, clocked at the gate's input, stay
+# early: in run r29 they arrived from 428.8 ps at SS against registers up
+# to 543.6 ps, and core_clk spread over 114.7 ps across both levels. A
+# session after it delays each SRAM clock pin to 40 ps before the lanes'
+# mean register arrival (flow/sram_clock.tcl), ahead of the hold sessions.
 TOP_ECO_ROUND_0  := lockstep:slow:trunk
 TOP_ECO_ROUND_1  := lockstep:slow:clock+design_margin+setup+hold lockstep:fast:hold15 lockstep:typical:hold15 \
                     freerun:fast:hold15 shift:slow:scan_clock+hold15 shift:fast:hold15 \
                     lockstep:slow:design_margin+setup lockstep:slow:route
-TOP_ECO_ROUND_2  := lockstep:slow:design_margin+setup lockstep:fast:hold15 lockstep:typical:hold15 \
+TOP_ECO_ROUND_2  := lockstep:slow:clock+design_margin+setup lockstep:slow:sram_clock \
+                    lockstep:fast:hold15 lockstep:typical:hold15 \
                     freerun:fast:hold15 shift:slow:hold15 shift:fast:hold15 \
-                    lockstep:slow:design_margin+setup lockstep:slow:route
-TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2)
+                    lockstep:slow:design_margin+setup \
+                    lockstep:fast:pin_hold15 freerun:fast:pin_hold15 shift:fast:pin_hold15 \
+                    lockstep:slow:route
+# The second round's hold sessions buffer the AXI4-Stream inputs on nets
+# that they estimate from global routes, which read them faster than the
+# detailed routing then makes them: run r29's last setup session read +4.6
+# ps and sign-off -17.4 ps on s_axis_tdata[57], whose hold at FF rose from
+# +21.0 ps to +37.5 ps. A third round, on the second's routed wires,
+# buffers the register pins that the routing left short of the hold
+# margin (run r32's first try: 114 pins at FF, most of them scan inputs),
+# then surveys the hold buffers at FF and takes off those that setup-short
+# paths carry at their head beyond the margin (flow/hold_trim.tcl), so
+# that the trim comes after every buffer that the round adds and nothing
+# puts delay back on the paths that it shortened. It also gives clock pins
+# over the split limit a leaf buffer of their own: the clock repair's split
+# left three CSR registers 83 um from their leaf buffer, 81.8 ps of clock
+# slew at TT against 60 (run r29, flow/clock_slew.tcl). Then it routes the
+# level again.
+TOP_ECO_ROUND_3  := lockstep:fast:pin_hold15 freerun:fast:pin_hold15 shift:fast:pin_hold15 \
+                    lockstep:fast:hold_survey lockstep:slow:hold_trim10 lockstep:slow:clock_slew \
+                    lockstep:slow:route
+# The third round's routing took 2.8 ps from the setup of a CSR write data
+# register into lane 0 that the trim session had read at +1.0 ps, -1.8 ps
+# at sign-off (run r32), since no setup session follows the trim. A fourth
+# round repairs setup on the third's routed wires to the level's margin in
+# both functional modes, buffers the pins that the repair left short of
+# 10 ps of hold, and routes the level again.
+TOP_ECO_ROUND_4  := lockstep:slow:setup freerun:slow:setup \
+                    lockstep:fast:pin_hold10 freerun:fast:pin_hold10 shift:fast:pin_hold10 \
+                    lockstep:slow:route
+TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2) $(TOP_ECO_ROUND_3) \
+                    $(TOP_ECO_ROUND_4)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
+$(BUILD)/dvse_top/.eco.hash: flow/pin_hold.tcl flow/sram_clock.tcl flow/hold_trim.tcl flow/clock_slew.tcl \
+  flow/session_load.tcl
 
 # The incremental global route saves the guides it loaded again, so the
-# copies double with each session; the top's sixteen sessions remove them
-# (flow/eco.tcl). The lane keeps them, since its signed-off result was
-# routed with them.
-ECO_GUIDE_COPIES := keep
-$(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_GUIDE_COPIES := remove
+# copies double with each session; every level's sessions remove them
+# (flow/eco.tcl).
+ECO_GUIDE_COPIES := remove
 
-# The top's sessions read the constraints on the extracted wires, as
-# sign-off does (flow/eco.tcl); the lane keeps the order of its signed-off
-# repair.
-$(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SDC_ORDER := after
+# The sessions read the constraints on the extracted wires, as sign-off
+# does (flow/eco.tcl): read before them, the lane's worst path took its
+# reference registers' arrival from wireless clock nets and read -1.66 ps
+# against sign-off's +1.49 (run r19's correlation).
+ECO_SDC_ORDER := after
 
 
 # Each session's database and log carry its number, since a session may
 # come again in a later round. A session whose key (the stage's inputs but
 # the session list, the content of the database it starts from, its number,
 # repairs, thread count, guide and constraint settings) matches the one kept with its database is not
-# run again, so that a round added at the end runs alone.
+# run again, so that a round added at the end runs alone. A pin_holdN,
+# sram_clock, hold_survey, hold_trimN or clock_slew session runs
+# flow/pin_hold.tcl, flow/sram_clock.tcl, flow/hold_trim.tcl or
+# flow/clock_slew.tcl instead of flow/eco.tcl, and those scripts' content
+# is in their own sessions' keys rather than in every session's.
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
-	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e '^threads' $<); \
+	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e ' flow/pin_hold.tcl$$' -e ' flow/sram_clock.tcl$$' \
+	  -e ' flow/hold_trim.tcl$$' -e ' flow/clock_slew.tcl$$' -e ' flow/session_load.tcl$$' -e '^threads' $<); \
 	from=6_route; index=0; for session in $(ECO_SESSIONS); do \
 	  index=$$((index + 1)); \
 	  IFS=: read -r mode corner repairs <<< "$$session"; \
 	  name=6_eco_$$(printf %02d $$index)_$${mode}_$${corner}_$$repairs; \
-	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s guide copies %s constraints %s\n' "$$base" \
+	  script=flow/eco.tcl; own=; \
+	  case $$repairs in pin_hold*) script=flow/pin_hold.tcl;; sram_clock) script=flow/sram_clock.tcl;; \
+	    hold_survey|hold_trim*) script=flow/hold_trim.tcl;; clock_slew) script=flow/clock_slew.tcl;; esac; \
+	  [ $$script = flow/eco.tcl ] || \
+	    own="script $$(cat $$script flow/session_load.tcl | sha256sum | cut -d ' ' -f 1)"; \
+	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s guide copies %s constraints %s\n%s' "$$base" \
 	    "$$(sha256sum < $(@D)/$$from.odb | cut -d ' ' -f 1)" $$index "$$session" $(THREADS) $(ECO_GUIDE_COPIES) \
-	    "$(ECO_SDC_ORDER)"); \
+	    "$(ECO_SDC_ORDER)" "$$own"); \
 	  if [ -f $(@D)/$$name.odb ] && [ "$$(cat $(@D)/$$name.key 2>/dev/null)" = "$$key" ]; then \
 	    echo "ECO session $$name: inputs unchanged, database kept"; \
 	  else \
 	    rm -f $(@D)/$$name.key; \
 	    DESIGN=$* OUT_DIR=$(@D) MODE=$$mode CORNER=$$corner REPAIRS=$$repairs FROM=$$from \
 	      ECO_GUIDE_COPIES=$(ECO_GUIDE_COPIES) ECO_SDC_ORDER=$(ECO_SDC_ORDER) TO=$$name \
-	      $(OPENROAD) $(@D)/logs/$$name.log flow/eco.tcl || exit 1; \
+	      $(OPENROAD) $(@D)/logs/$$name.log $$script || exit 1; \
 	    printf '%s\n' "$$key" > $(@D)/$$name.key; \
 	  fi; \
 	  from=$$name; \
@@ -199,7 +258,7 @@ TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT, \
                   asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
 $(FINAL_VIEW_DIR)/dvse_lane_typical.lib: $(addprefix $(BUILD)/lib/,$(TYPICAL_LIBS))
-$(FINAL_VIEW_DIR)/dvse_lane_%.lib: $(BUILD)/dvse_lane/final.odb flow/final_views.tcl \
+$(FINAL_VIEW_DIR)/dvse_lane_%.lib: $(BUILD)/dvse_lane/final.odb flow/final_views.tcl flow/view_budget.tcl \
     $(wildcard $(SDC_DIR)/dvse_lane.views.sdc)
 	@mkdir -p $(@D)
 	DESIGN=dvse_lane OUT_DIR=$(BUILD)/dvse_lane CORNER=$* \
@@ -267,7 +326,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/final.odb flow/handoff_spef.tc
 	  $(OPENROAD) $(HANDOFF_DIR)/logs/$(1)_spef_$(2).log flow/handoff_spef.tcl
 
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef $(BUILD)/$(1)/final.odb \
-    flow/handoff_views.tcl $(SDC_DIR)/$(1).views.sdc $(BUILD)/lib/.done
+    flow/handoff_views.tcl flow/view_budget.tcl $(SDC_DIR)/$(1).views.sdc $(BUILD)/lib/.done
 	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) CORNER=$(2) HANDOFF_DIR=$$(@D) BLOCK_VIEWS=$(HANDOFF_BLOCKS_$(1)) \
 	  $(OPENROAD) $(HANDOFF_DIR)/logs/$(1)_views_$(2).log flow/handoff_views.tcl
 

@@ -2,32 +2,32 @@ name,figure,value
 dvse_lane,bench_freerun_rows_per_1000_pin_cycles,1000
 dvse_lane,bench_literal_only_rows_per_1000_cycles,250
 dvse_lane,bench_lockstep_rows_per_1000_cycles,1000
-dvse_lane,cell_area_um2,2940.45
+dvse_lane,cell_area_um2,2939.4
 dvse_lane,core_area_um2,4609.15
 dvse_lane,die_area_um2,4955.8
 dvse_lane,excepted_endpoints,928
 dvse_lane,exceptions,48
-dvse_lane,hold_slack_ns,0.004746
+dvse_lane,hold_slack_ns,0.004439
 dvse_lane,max_delays_ns,12.1389
 dvse_lane,period_ns,0.8889
-dvse_lane,power_mw,6.51927
-dvse_lane,setup_slack_ns,0.001491
+dvse_lane,power_mw,6.43852
+dvse_lane,setup_slack_ns,0.01077
 dvse_lane,synth_cells,14303
 dvse_lane,timed_endpoints,33966
-dvse_lane,wire_length_um,96812.8
+dvse_lane,wire_length_um,97894.4
 dvse_top,bench_freerun_rows_per_1000_pin_cycles,1000
 dvse_top,bench_literal_only_rows_per_1000_cycles,250
 dvse_top,bench_lockstep_rows_per_1000_cycles,1000
-dvse_top,cell_area_um2,4252.56
+dvse_top,cell_area_um2,4467.84
 dvse_top,core_area_um2,126959
 dvse_top,die_area_um2,130254
 dvse_top,excepted_endpoints,1034
 dvse_top,exceptions,65
-dvse_top,hold_slack_ns,0.006417
+dvse_top,hold_slack_ns,0.007627
 dvse_top,max_delays_ns,10.8889
 dvse_top,period_ns,0.8889
-dvse_top,power_mw,180.701
-dvse_top,setup_slack_ns,0.009261
+dvse_top,power_mw,180.71
+dvse_top,setup_slack_ns,0.003167
 dvse_top,synth_cells,15696
 dvse_top,timed_endpoints,52994
-dvse_top,wire_length_um,562341
+dvse_top,wire_length_um,563461
