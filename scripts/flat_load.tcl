@@ -268,6 +268,24 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks core_clk] -to $leg_1_request
 }
 
+if {$mode eq "shift"} {
+  # In shift both clock pins of each lane carry scan_clk, from the top's
+  # core and pin trunks, which part at the test clock muxes: each leg's
+  # enable flop reaches the other leg's first stage from the other trunk,
+  # with both trunks' derates and no common path (run r32: hold -22.1 ps at
+  # FF, 11 to 22 ps of the trunks' mean gap and some 30 ps of derates). The
+  # lane's own shift constraints time these paths with both pins at one
+  # arrival. Flat, they have no hold check: scan_mode holds leg 0 open and
+  # leg 1 closed, and scripts/mux_scan_proof.sh proves that the mux output
+  # is then clock_0 for every state of the four enable flops, so what a
+  # first stage captures, on time or an edge early, cannot reach lane_clk.
+  # Their setup stays timed.
+  set_false_path -hold -from [get_cells u_lane_*/u_clock_mux.u_leg_1_enable] \
+    -to [get_pins u_lane_*/u_clock_mux.u_leg_0_sync/D]
+  set_false_path -hold -from [get_cells u_lane_*/u_clock_mux.u_leg_0_enable] \
+    -to [get_pins u_lane_*/u_clock_mux.u_leg_1_sync/D]
+}
+
 if {$mode eq "freerun"} {
   # FIFO words are read only after their push has passed the Gray synchronizer.
   set fifo_words [get_cells u_lane_*/u_vector_fifo.g_row*.word*]
