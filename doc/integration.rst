@@ -214,46 +214,48 @@ lane_clk   ``u_clock_mux.u_output_gate/Y`` in each lane     lane registers, dire
 ----------------------
 
 The insertion delay and skew of each clock, counted from its clock port
-across both levels, are given below for run r21, the signed-off top, with
-the lane of r09 (``scripts/flat_check.sh clocks`` on the routed netlists
+across both levels, are given below for run r33, the signed-off top, with
+the lane of r26 (``scripts/flat_check.sh clocks`` on the routed netlists
 and extractions of both levels, each net across a lane boundary with both
-sides of its wire). Earliest and latest are the early and late arrivals
-with 5% OCV at any register or SRAM clock pin, the mux enable flops
-included. The spread is taken between the sinks' arrivals midway between
-early and late, without the mux enable flops, and with lane_clk and sel_clk
-counted with the clock that they carry in the mode.
+sides of its wire; ``runs/excerpts/r33_flat_clocks.txt``). Earliest and
+latest are the early and late arrivals with 5% OCV at any register or SRAM
+clock pin, the mux enable flops included. The spread is taken between the
+sinks' arrivals midway between early and late, without the mux enable
+flops, and with lane_clk and sel_clk counted with the clock that they
+carry in the mode.
 
 =========  ========  ======  ========  ======  ======  ===============================
 Clock      Mode      Corner  Earliest  Latest  Spread  Spread by group (ps)
                              (ps)      (ps)    (ps)
 =========  ========  ======  ========  ======  ======  ===============================
-core_clk   lockstep  SS      249.0     621.0   104.9   core_clk 476.9 to 581.8,
-                                                       lane_clk 529.1 to 568.8,
-                                                       sel_clk 570.7 to 571.3
-core_clk   lockstep  FF      169.1     379.5   72.8    core_clk 283.9 to 356.7,
-                                                       lane_clk 327.7 to 355.1,
-                                                       sel_clk 347.1 to 347.8
-core_clk   freerun   SS      249.0     621.0   104.9   core_clk 476.9 to 581.8
-core_clk   freerun   FF      169.1     379.5   72.8    core_clk 283.9 to 356.7
-pin_clk    freerun   SS      231.5     582.1   42.7    lane_clk 501.6 to 542.1,
-                                                       sel_clk 543.8 to 544.4
-pin_clk    freerun   FF      157.3     363.4   27.1    lane_clk 313.4 to 340.5,
-                                                       sel_clk 333.5 to 334.1
-apb_clk    both      SS      217.1     264.6   14.0    232.7 to 246.7
-apb_clk    both      FF      135.3     161.6   6.1     144.9 to 151.1
-scan_clk   shift     SS      253.8     645.8   104.9   scan_clk 499.6 to 604.5,
-                                                       lane_clk 551.8 to 591.5,
-                                                       sel_clk 593.4 to 593.9
-scan_clk   shift     FF      168.9     391.8   72.8    scan_clk 295.6 to 368.4,
-                                                       lane_clk 339.4 to 366.8,
-                                                       sel_clk 358.8 to 359.4
+core_clk   lockstep  SS      246.9     587.6   88.8    core_clk 459.4 to 548.3,
+                                                       lane_clk 480.5 to 525.9,
+                                                       sel_clk 510.1 to 510.9
+core_clk   lockstep  FF      163.6     352.2   64.0    core_clk 265.2 to 325.8,
+                                                       lane_clk 298.5 to 329.2,
+                                                       sel_clk 305.2 to 306.0
+core_clk   freerun   SS      246.9     587.6   88.8    core_clk 459.4 to 548.3
+core_clk   freerun   FF      163.6     347.9   60.6    core_clk 265.2 to 325.8
+pin_clk    freerun   SS      227.9     516.6   37.6    lane_clk 443.6 to 481.2,
+                                                       sel_clk 472.2 to 473.0
+pin_clk    freerun   FF      153.0     328.9   23.4    lane_clk 283.5 to 306.9,
+                                                       sel_clk 287.2 to 288.0
+apb_clk    both      SS      207.8     244.0   2.7     224.4 to 227.1
+apb_clk    both      FF      127.5     150.0   3.3     137.3 to 140.6
+scan_clk   shift     SS      250.0     611.8   88.8    scan_clk 481.5 to 570.3,
+                                                       lane_clk 502.6 to 547.9,
+                                                       sel_clk 532.2 to 533.0
+scan_clk   shift     FF      164.5     364.2   64.0    scan_clk 276.6 to 337.2,
+                                                       lane_clk 309.9 to 340.6,
+                                                       sel_clk 316.6 to 317.4
 =========  ========  ======  ========  ======  ======  ===============================
 
 The limits are 600 ps of core_clk insertion and 100 ps of spread in each
-domain (Dahlonega-VSE Specification, section 10). The core_clk rows at SS
-and the scan_clk row at SS miss them (section 14). A lane with a shallower
-tree brought the insertion to 555.6 ps at SS on a top routed without its
-repair (run r24), and is not yet signed off.
+domain (Dahlonega-VSE Specification, section 10), and every row meets
+them. The latest scan_clk arrival in shift (611.8 ps at SS) is a mux
+enable flop, which the spread leaves out, and shift has no insertion
+limit. On r21 (the lane of r09) core_clk reached 621.0 ps and spread over
+104.9 ps at SS.
 
 4.3 Tree Construction
 ---------------------
@@ -305,6 +307,25 @@ routing of the whole top (``TOP_ECO_SESSIONS`` in ``flow/backend.mk``). The
 lane itself delays its core_clk registers to the registers behind its mux
 and stall gate, and the routed lane takes 302 ps at SS from its core_clk
 pin to its mean register arrival (run r09).
+
+4.4 Lane Clock Mux in Shift
+---------------------------
+
+In shift, scan_clk reaches each lane on both clock pins, from the top's
+core trunk and from its pin trunk, which part at the test clock muxes.
+The lane's own shift constraints time the lane mux's crossing paths, from
+each leg's enable flop into the other leg's first stage, with both pins at
+one arrival. Across both levels the two trunks arrive 11 to 22 ps apart
+(lane by lane, at FF, r33) and carry 5% OCV each with no common path, and
+those paths would miss hold by up to 22.1 ps (r32). They carry no function
+in shift: scan_mode holds leg 0 open and leg 1 closed, and
+``scripts/mux_scan_proof.sh`` proves, with the kit cells' functions, that
+the mux output is then clock_0 for every state of its four enable flops,
+so what a first stage captures cannot reach lane_clk. The flat check
+(``scripts/flat_check.sh timing``) therefore times them for setup only in
+shift. An integrator who times the block flat applies the same exception,
+or balances the lanes' pin_clk pins to their core_clk pins in shift with
+margin for the derates of both trunks.
 
 5. Modes
 ========
@@ -787,63 +808,46 @@ compares them with its fresh hand-off.
 14. Limitations and Open Items
 ==============================
 
-Both levels have passed the sign-off command (lane r20, top r21), but the
-project's own checks across both levels do not all pass, so the block is
-not yet complete against the specification. The known limitations and open
-items are listed below, each with its best figure.
+Both levels have passed the sign-off command (lane r26, recorded in r27;
+top r33, recorded), and every clock target is met across both levels, but
+flat setup across both levels misses, so the block is not yet complete
+against the specification. The known limitations and open items are listed
+below, each with its best figure.
 
 ==================================  ==========================================================
 Item                                Status
 ==================================  ==========================================================
-core_clk insertion                  621.0 ps at SS against 600 ps, at decoder slice 6's
-                                    assembly registers; the lanes alone reach some 604 ps
-                                    (r21; 641.3 ps in r15, 555.6 ps on the unsigned r24)
-core_clk spread across both levels  104.9 ps at SS against 100 ps, between those registers
-                                    and an SRAM clock pin, 72.8 ps at FF (r21)
-scan_clk spread in shift            104.9 ps at SS, 72.8 ps at FF (r21; 368.6 ps in r15
-                                    before scan_clk was delayed to the APB registers)
-flat setup, SS                      -60.1 ps in lockstep on the ``lane_rst`` broadcast into
-                                    lanes 0 to 3 (305 ps of slew at their pins, which the
-                                    lane's timing view does not see), and -2.8 ps in freerun
-                                    on the AXI4-Stream inputs, whose budget counts flat from
-                                    a lane register (r21)
-flat hold                           met in every mode and corner, +4.5 ps at FF (r21)
-lane input slew                     no limit in the lane's timing view, so unchecked at the top:
-                                    568 lane pins over 80 ps at SS in r21, ``lane_rst`` 305 ps,
-                                    chained ``scan_in`` pins up to 1.87 ns
-timing margins                      the top passed with setup +9.3 ps at SS and hold +6.4 ps
-                                    at FF (r21), the lane with +1.5 and +4.7 ps (r09, r20).
-                                    The routed repair's extraction equals sign-off's on the
+flat setup, SS                      -38.4 ps in lockstep on the ``lane_rst`` broadcast into
+                                    lane 0 and -18.2 ps in both functional modes on
+                                    ``datapath_reset`` into lane 0 (r33). The lane's timing
+                                    views hold its input checks without the lane's 5%
+                                    derates, which ``write_timing_model`` sets aside; the
+                                    views with each check's derate share (branch
+                                    ``lanetree``, ``flow/view_derate.tcl``) and the top built
+                                    on them (r34) are not yet signed off
+flat hold                           met in every mode and corner, +4.6 ps at FF (r33), with
+                                    the paths into the lane mux legs' first stages not timed
+                                    for hold in shift (section 4.4)
+timing margins                      the top passed with setup +3.2 ps at SS and hold +7.6 ps
+                                    at FF (r33), the lane with +10.8 and +4.4 ps (r26). The
+                                    routed repair's extraction equals sign-off's on the
                                     worst endpoints.
+lane input slew                     80 ps limit on every data input in the lane's timing
+                                    views, checked at the top's sign-off (r26 onward)
 SRAM model                          abstract and typical-only Liberty, so SRAM paths and the
                                     SRAM share of power and IR drop are estimates
 test clock muxes                    no glitch protection, ``scan_mode`` changes only with
                                     all clocks stopped (section 7.1)
-lane route guides                   the lane's routed repair keeps the route guides that each
-                                    of its four sessions copies, since its signed-off result
-                                    was routed with them
 surviving mutants                   five survive the benches at the two levels (lane 7 and
                                     13, top 18, 100 and 103), each argued in Dahlonega-VSE
                                     Specification, section 15, to change no output
 four blocks in step                 the lanes of one block stop and restart on one edge, but
                                     nothing in the block aligns the four blocks (section 10)
-rebuilt views                       compared by each level's whole sign-off run (lane r20,
-                                    top r21)
+rebuilt views                       compared by each level's whole sign-off run (lane r27,
+                                    top r33)
 ==================================  ==========================================================
 
-The flat timing and clock items stand in ``signoff/pending`` under the
-project's own checks (``scripts/flat_check.sh timing`` and
-``scripts/flat_check.sh clocks``). A closure run is expected to replace the
-figures of sections 4.2 and 14.
-
-The next layout is on branch ``lanetree`` and is not signed off. Its lane
-(run r26, recorded in r27) has 247.8 ps of insertion at SS against r09's
-301.9 ps and limits the transition at its data inputs to 80 ps in its
-timing views. Its top (run r29, with the clock gates moved to their
-registers before the tree is built) reads, across both levels, 582.3 ps of
-core_clk insertion at SS, a core_clk spread of 114.7 ps at SS (early SRAM
-clock pins) and 67.7 ps at FF, pin_clk 37.2 ps, apb_clk 2.9 ps, flat setup
--39.9 ps at SS (``lane_rst``) and flat hold -22.0 ps in shift at FF
-between the two legs of a lane's clock mux; its sign-off timing misses
-setup by 17.4 ps on the AXI4-Stream inputs and clock slew at TT on five
-registers. The records are ``runs/r27`` to ``runs/r29``.
+The flat timing item stands in ``signoff/pending`` under the project's own
+check (``scripts/flat_check.sh timing``). The clock item left the list with
+r33, the first signed-off top whose clock figures meet the limits
+(section 4.2).

@@ -42,6 +42,7 @@ r29    top        timing groups   -17.4     -33.6      +3.4    0         -      
 r30    top        sign-off        -15.7     -30.6      +3.4    0         0      4,451      pin hold; FAIL on AXI setup, TT clock slew
 r31    top        flat clocks     -         -          -       0         -      -          SRAM clocks delayed: every clock target met
 r32    top        timing groups   -1.8      -1.8       +7.1    0         0      -          third round: AXI met; cfg_wdata -1.8 ps open
+r33    top        sign-off        +3.2      0          +7.6    0         0      4,468      fourth round; SIGNOFF PASS, clocks met
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed the signed-off layouts of r15 (top) and r09 (lane)
