@@ -21,7 +21,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=build/mux_scan_proof
-lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 mkdir -p $build
 
 # Run-time copies of the kit's Liberty files, unpacked where they are packed
