@@ -214,45 +214,48 @@ lane_clk   ``u_clock_mux.u_output_gate/Y`` in each lane     lane registers, dire
 ----------------------
 
 The insertion delay and skew of each clock, counted from its clock port
-across both levels, are given below for run r19 (``scripts/flat_check.sh
-clocks`` on the routed netlists and extractions of both levels; r19 is not
-yet signed off). Earliest and latest are the early and late arrivals with
-5% OCV at any register or SRAM clock pin, the mux enable flops included.
-The spread is taken between the sinks' arrivals midway between early and
-late, without the mux enable flops, and with lane_clk and sel_clk counted
-with the clock that they carry in the mode.
+across both levels, are given below for run r33, the signed-off top, with
+the lane of r26 (``scripts/flat_check.sh clocks`` on the routed netlists
+and extractions of both levels, each net across a lane boundary with both
+sides of its wire; ``runs/excerpts/r33_flat_clocks.txt``). Earliest and
+latest are the early and late arrivals with 5% OCV at any register or SRAM
+clock pin, the mux enable flops included. The spread is taken between the
+sinks' arrivals midway between early and late, without the mux enable
+flops, and with lane_clk and sel_clk counted with the clock that they
+carry in the mode.
 
 =========  ========  ======  ========  ======  ======  ===============================
 Clock      Mode      Corner  Earliest  Latest  Spread  Spread by group (ps)
                              (ps)      (ps)    (ps)
 =========  ========  ======  ========  ======  ======  ===============================
-core_clk   lockstep  SS      247.8     620.7   104.8   core_clk 476.8 to 581.6,
-                                                       lane_clk 523.0 to 560.3,
-                                                       sel_clk 568.7 to 569.3
-core_clk   lockstep  FF      168.4     369.2   63.1    core_clk 283.8 to 346.9,
-                                                       lane_clk 322.9 to 346.5,
-                                                       sel_clk 346.1 to 346.8
-core_clk   freerun   SS      247.8     620.7   104.8   core_clk 476.8 to 581.6
-core_clk   freerun   FF      168.4     369.1   63.1    core_clk 283.8 to 346.9
-pin_clk    freerun   SS      226.7     589.7   55.2    lane_clk 496.6 to 544.1,
-                                                       sel_clk 551.2 to 551.8
-pin_clk    freerun   FF      153.0     364.9   33.1    lane_clk 309.1 to 342.1,
-                                                       sel_clk 340.2 to 340.8
-apb_clk    both      SS      217.3     264.6   13.7    233.0 to 246.7
-apb_clk    both      FF      135.5     161.7   6.0     145.1 to 151.1
-scan_clk   shift     SS      249.1     645.6   104.8   scan_clk 499.4 to 604.3,
-                                                       lane_clk 545.7 to 583.0,
-                                                       sel_clk 591.4 to 592.0
-scan_clk   shift     FF      164.5     381.5   63.1    scan_clk 295.5 to 358.6,
-                                                       lane_clk 334.6 to 358.2,
-                                                       sel_clk 357.8 to 358.5
+core_clk   lockstep  SS      246.9     587.6   88.8    core_clk 459.4 to 548.3,
+                                                       lane_clk 480.5 to 525.9,
+                                                       sel_clk 510.1 to 510.9
+core_clk   lockstep  FF      163.6     352.2   64.0    core_clk 265.2 to 325.8,
+                                                       lane_clk 298.5 to 329.2,
+                                                       sel_clk 305.2 to 306.0
+core_clk   freerun   SS      246.9     587.6   88.8    core_clk 459.4 to 548.3
+core_clk   freerun   FF      163.6     347.9   60.6    core_clk 265.2 to 325.8
+pin_clk    freerun   SS      227.9     516.6   37.6    lane_clk 443.6 to 481.2,
+                                                       sel_clk 472.2 to 473.0
+pin_clk    freerun   FF      153.0     328.9   23.4    lane_clk 283.5 to 306.9,
+                                                       sel_clk 287.2 to 288.0
+apb_clk    both      SS      207.8     244.0   2.7     224.4 to 227.1
+apb_clk    both      FF      127.5     150.0   3.3     137.3 to 140.6
+scan_clk   shift     SS      250.0     611.8   88.8    scan_clk 481.5 to 570.3,
+                                                       lane_clk 502.6 to 547.9,
+                                                       sel_clk 532.2 to 533.0
+scan_clk   shift     FF      164.5     364.2   64.0    scan_clk 276.6 to 337.2,
+                                                       lane_clk 309.9 to 340.6,
+                                                       sel_clk 316.6 to 317.4
 =========  ========  ======  ========  ======  ======  ===============================
 
 The limits are 600 ps of core_clk insertion and 100 ps of spread in each
-domain (Dahlonega-VSE Specification, section 10). The core_clk rows at SS
-and the scan_clk row at SS miss them (section 14). In lockstep, pin_clk
-reaches only the leg-1 enable flops of the nine muxes (226.7 to 289.0 ps at
-SS).
+domain (Dahlonega-VSE Specification, section 10), and every row meets
+them. The latest scan_clk arrival in shift (611.8 ps at SS) is a mux
+enable flop, which the spread leaves out, and shift has no insertion
+limit. On r21 (the lane of r09) core_clk reached 621.0 ps and spread over
+104.9 ps at SS.
 
 4.3 Tree Construction
 ---------------------
@@ -304,6 +307,25 @@ routing of the whole top (``TOP_ECO_SESSIONS`` in ``flow/backend.mk``). The
 lane itself delays its core_clk registers to the registers behind its mux
 and stall gate, and the routed lane takes 302 ps at SS from its core_clk
 pin to its mean register arrival (run r09).
+
+4.4 Lane Clock Mux in Shift
+---------------------------
+
+In shift, scan_clk reaches each lane on both clock pins, from the top's
+core trunk and from its pin trunk, which part at the test clock muxes.
+The lane's own shift constraints time the lane mux's crossing paths, from
+each leg's enable flop into the other leg's first stage, with both pins at
+one arrival. Across both levels the two trunks arrive 11 to 22 ps apart
+(lane by lane, at FF, r33) and carry 5% OCV each with no common path, and
+those paths would miss hold by up to 22.1 ps (r32). They carry no function
+in shift: scan_mode holds leg 0 open and leg 1 closed, and
+``scripts/mux_scan_proof.sh`` proves, with the kit cells' functions, that
+the mux output is then clock_0 for every state of its four enable flops,
+so what a first stage captures cannot reach lane_clk. The flat check
+(``scripts/flat_check.sh timing``) therefore times them for setup only in
+shift. An integrator who times the block flat applies the same exception,
+or balances the lanes' pin_clk pins to their core_clk pins in shift with
+margin for the derates of both trunks.
 
 5. Modes
 ========
@@ -779,54 +801,53 @@ the early check of each level at each landing, on the placed lane
 (``build/dvse_lane/4_place.odb``) and on the synthesized top
 (``build/dvse_top/1_synth.v``).
 
-The lane gives SIGNOFF PASS in run r09 and the top in run r15. The rebuilt
-views were added after those runs, and their comparison has so far run only
-against a copy of the hand-off built from the signed-off layouts.
+The lane gives SIGNOFF PASS in run r09 (again in r20) and the top in run
+r21. The committed views are those of r09 and r21, and each sign-off run
+compares them with its fresh hand-off.
 
 14. Limitations and Open Items
 ==============================
 
-Both levels have passed the sign-off command (lane r20, top r15), but the
-project's own checks across both levels do not all pass, so the block is
-not yet complete against the specification. The known limitations and open items are listed below, each
-with its best figure.
+Both levels have passed the sign-off command (lane r26, recorded in r27;
+top r33, recorded), and every clock target is met across both levels, but
+flat setup across both levels misses, so the block is not yet complete
+against the specification. The known limitations and open items are listed
+below, each with its best figure.
 
 ==================================  ==========================================================
 Item                                Status
 ==================================  ==========================================================
-core_clk insertion                  620.7 ps at SS against 600 ps, at decoder slice 6's
-                                    assembly registers; the lanes alone reach some 604 ps
-                                    (r19, 641.3 ps in r15)
-core_clk spread across both levels  104.8 ps at SS against 100 ps, between those registers
-                                    and an SRAM clock pin, 63.1 ps at FF (r19)
-scan_clk spread in shift            104.8 ps at SS, 63.1 ps at FF (r19; 368.6 ps in r15
-                                    before scan_clk was delayed to the APB registers)
-flat setup, lockstep SS             -23.5 ps on the AXI4-Stream inputs, whose budget counts
-                                    flat from a lane register (r19)
-flat hold, FF                       -3.1 ps from the lanes' ``cfg_rdata`` into the top's CSR,
-                                    and in shift -7.0 ps from ``scan_in`` into the lanes' CSR
-                                    read data (r19)
-timing margins                      r19 is not yet signed off; r15 passed with setup +5.9 ps
-                                    at SS and hold +3.2 ps at FF at the top, the lane with
-                                    +1.5 and +4.7 ps (r09, r20). The routed repair's
-                                    extraction equals sign-off's on the worst endpoints.
+flat setup, SS                      -38.4 ps in lockstep on the ``lane_rst`` broadcast into
+                                    lane 0 and -18.2 ps in both functional modes on
+                                    ``datapath_reset`` into lane 0 (r33). The lane's timing
+                                    views hold its input checks without the lane's 5%
+                                    derates, which ``write_timing_model`` sets aside; the
+                                    views with each check's derate share (branch
+                                    ``lanetree``, ``flow/view_derate.tcl``) and the top built
+                                    on them (r34) are not yet signed off
+flat hold                           met in every mode and corner, +4.6 ps at FF (r33), with
+                                    the paths into the lane mux legs' first stages not timed
+                                    for hold in shift (section 4.4)
+timing margins                      the top passed with setup +3.2 ps at SS and hold +7.6 ps
+                                    at FF (r33), the lane with +10.8 and +4.4 ps (r26). The
+                                    routed repair's extraction equals sign-off's on the
+                                    worst endpoints.
+lane input slew                     80 ps limit on every data input in the lane's timing
+                                    views, checked at the top's sign-off (r26 onward)
 SRAM model                          abstract and typical-only Liberty, so SRAM paths and the
                                     SRAM share of power and IR drop are estimates
 test clock muxes                    no glitch protection, ``scan_mode`` changes only with
                                     all clocks stopped (section 7.1)
-lane route guides                   the lane's routed repair keeps the route guides that each
-                                    of its four sessions copies, since its signed-off result
-                                    was routed with them
 surviving mutants                   five survive the benches at the two levels (lane 7 and
                                     13, top 18, 100 and 103), each argued in Dahlonega-VSE
                                     Specification, section 15, to change no output
 four blocks in step                 the lanes of one block stop and restart on one edge, but
                                     nothing in the block aligns the four blocks (section 10)
-rebuilt views                       the lane's compared by its whole sign-off run (r20); the
-                                    top's are r19's (section 13)
+rebuilt views                       compared by each level's whole sign-off run (lane r27,
+                                    top r33)
 ==================================  ==========================================================
 
-The flat timing and clock items stand in ``signoff/pending`` under the
-project's own checks (``scripts/flat_check.sh timing`` and
-``scripts/flat_check.sh clocks``). A closure run is expected to replace the
-figures of sections 4.2 and 14.
+The flat timing item stands in ``signoff/pending`` under the project's own
+check (``scripts/flat_check.sh timing``). The clock item left the list with
+r33, the first signed-off top whose clock figures meet the limits
+(section 4.2).

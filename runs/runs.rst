@@ -30,6 +30,19 @@ r14    top        sign-off        +2.1      0          -0.2    0         0      
 r15    top        sign-off        +5.9      0          +3.2    0         0      4,297      third ECO round; SIGNOFF PASS
 r19    top        sign-off        -15.9     -36.9      -4.3    0         0      4,232      clock both ways (620.7 ps, 104.8 ps); FAIL
 r20    lane       sign-off        +1.5      0          +4.7    0         0      2,940      hand-off configuration; SIGNOFF PASS
+r21    top        sign-off        +9.3      0          +6.4    0         0      4,253      second round on routed wires; SIGNOFF PASS
+r22    lane       sign-off        -15.6     -29.1      +3.6    0         0      2,924      stall gate at mux, -55.5 ps; lane_rst open
+r23    lane       sign-off        -7.6      -7.6       +3.6    0         0      2,924      setup after hold; lane_rst fanout open
+r24    top        routed          -         -          -       -         -      -          on r22's lane, no repair: 555.6 ps flat
+r25    lane       sign-off        +9.5      0          +4.0    0         0      2,935      fanout limit 32; slack met, slew 328.6 ps
+r26    lane       sign-off        +10.8     0          +4.4    0         0      2,939      slew margin after hold; SIGNOFF PASS
+r27    lane       sign-off        +10.8     0          +4.4    0         0      2,939      r26 recorded; clean rebuild byte-identical
+r28    top        global route    -163.1    -2,733     -       0         -      -          gates far from registers: 716 ps; stopped
+r29    top        timing groups   -17.4     -33.6      +3.4    0         -      -          gates at registers: 582.3 ps; AXI setup open
+r30    top        sign-off        -15.7     -30.6      +3.4    0         0      4,451      pin hold; FAIL on AXI setup, TT clock slew
+r31    top        flat clocks     -         -          -       0         -      -          SRAM clocks delayed: every clock target met
+r32    top        timing groups   -1.8      -1.8       +7.1    0         0      -          third round: AXI met; cfg_wdata -1.8 ps open
+r33    top        sign-off        +3.2      0          +7.6    0         0      4,468      fourth round; SIGNOFF PASS, clocks met
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed the signed-off layouts of r15 (top) and r09 (lane)

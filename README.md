@@ -12,7 +12,7 @@ top (`dvse_top`) that holds all 17 SRAMs. It runs in three modes on one layout:
 lockstep (lanes on core_clk), freerun (lanes on the board's pin_clk) and scan
 shift.
 
-![Routed top level without fill, run r19](doc/images/dvse_top_r19_routed.png)
+![Routed top level without fill, run r33](doc/images/dvse_top_r33_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering tests are in
@@ -20,32 +20,38 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-Both levels are signed off by the sign-off command, and the block is not
-yet complete against the specification, because the project's own checks
-across both levels miss the clock and flat timing targets (open items
-below).
+Both levels are signed off by the sign-off command on `main`, and every
+clock target of the specification is met across both levels; the block is
+not yet complete against the specification, because flat setup across both
+levels misses at SS on paths into lane 0 (open items below). The figures
+of this section come from the layouts of commit 94ce02b (flow of commit
+5d1edb3).
 
-* The lane (`dvse_lane`): SIGNOFF PASS, first in run r09 and again in run
-  r20 under its present configuration (lane testbench, project faults and
-  the committed hand-off views), with setup +1.5 ps and hold +4.7 ps at the
-  worst corners, DRC and LVS clean and 0.26% IR drop. Its routed repair
-  reproduces r09's database byte for byte under the routed-repair script of
-  commit 4697f90.
-* The top (`dvse_top`): SIGNOFF PASS in run r15 (flow of commit 7cda937),
-  29 checks passed, with setup +5.9 ps at SS and hold +3.2 ps at FF at the
-  worst, DRC and LVS clean and 0.98% IR drop.
-* Run r19 repeats the top's routed repair with the flow of commit be18075
-  and the session list of this commit: the core_clk trunk rerouted on M6
-  and M7, the top's clock leaves balanced both ways to the lanes' mean
-  register arrival, scan_clk delayed to the APB registers in shift, and the
-  constraints read on the extracted wires as at sign-off. It is routed and
-  finished, and the hand-off views in `views/dvse_top` are its own. Its
-  flat clock figures improve on r15's in every domain (below). The
-  sign-off command fails it on three items that a second repair round on
-  the routed wires would take: setup -15.9 ps at SS on five AXI4-Stream
-  input paths, hold -4.3 ps at FF on one stall controller path, and slew
-  on two pins (342 and 322 ps against 320). The top's signed-off layout
-  therefore stays r15's.
+* The lane (`dvse_lane`): SIGNOFF PASS in run r26 and recorded with
+  `--record` in run r27, with setup +10.8 ps and hold +4.4 ps at the worst
+  corners, DRC and LVS clean, 0.24% IR drop and 247.8 ps from its core_clk
+  pin to its registers at SS. Rebuilt from a clean checkout it came out
+  byte for byte the same (r27).
+* The top (`dvse_top`): SIGNOFF PASS in run r33, recorded with `--record`
+  (31 checks passed), with setup +3.2 ps at SS and hold +7.6 ps at FF at
+  the worst, DRC and LVS clean, 0.86% IR drop, and the hand-off views in
+  `views/dvse_top` its own. r33 is the top of runs r29 to r32 (clock gates
+  moved to their registers before the tree, SRAM clock pins delayed into
+  the window, a third repair round that trims surplus hold buffers and
+  copies slow clock leaves) with a fourth repair round that repairs setup
+  on the third round's routed wires.
+* Across both levels (r33 with the lane of r26, `scripts/flat_check.sh
+  clocks`): core_clk insertion 587.6 ps at SS (limit 600), spread 88.8 ps
+  at SS and 64.0 ps at FF (limit 100), scan_clk in shift alike, pin_clk
+  37.6 ps and apb_clk 2.7 ps. Flat hold passes in every mode and corner
+  (+4.6 ps at FF). Flat setup misses at SS by 38.4 ps on the `lane_rst`
+  broadcast into lane 0 and by 18.2 ps on `datapath_reset` into lane 0,
+  which the top's own reading passes.
+* Branch `lanetree` carries the cause's fix: the lane's timing views now
+  hold its input checks with the lane's 5% derates (`flow/view_derate.tcl`;
+  `write_timing_model` sets the derates aside), which tightens the check
+  of `lane_rst` by 30.5 ps at SS. The top rebuilt on those views (run r34)
+  is in progress and not yet signed off.
 
 The figures below come from the runs named. The runs are recorded in
 `runs/` and listed in `runs/runs.rst`; the sign-off summaries are in
@@ -66,33 +72,34 @@ run that gave it.
 | Stall decision to the eight lane clock gates, flat setup / hold, both modes | 0 ps | +168.4 / +182.4 ps | r16, `scripts/gate_clocking.sh` |
 | FIFO read to north pin drive | 4 lane cycles | 3, routed netlists at SS and FF | r16, `scripts/gate_clocking.sh` |
 | Line and branch coverage, lane / top | 90% | 100% / 100%, 99.5% / 99.3% | r09, r15 |
-| Lane cells (planned 24,000) | informative | 14,303 synthesized, 16,453 routed | r09 |
+| Lane cells (planned 24,000) | informative | 14,303 synthesized, 16,381 routed (r09: 16,453) | r09, r26 |
 | Top own cells (planned 17,000) | informative | 15,696 synthesized | r11 |
 | Lane starting utilization, aspect | 58%, 3:1 | 58.3%, 3.005:1 (40.608 x 122.040 um) | r02 |
 | Top starting utilization, aspect | 52%, 2:1 | 53.1% at placement, 2.02:1 (513.216 x 253.800 um) | r11 |
 | Channels between lanes | 12 um or less | 11.2 um | r03 |
-| Lane sign-off | SIGNOFF PASS | PASS | r09, again on the r11 rebuild and in r20 |
-| Lane setup / hold, worst mode and corner | 0 ps | +1.5 / +4.7 ps | r09 |
-| Lane clock latency, SS | informative | 312 ps | r09 |
-| Lane DRC and LVS | clean | clean | r09 |
-| Lane static IR drop | 1% | 0.26% | r09 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks (r14: one item open) | r15 |
-| Top setup, lockstep SS | 0 ps | +5.9 ps (r13: -38.3 ps on 46 endpoints) | r15 |
-| Top hold, lockstep FF / TT | 0 ps | +3.3 / +14.0 ps (r13: -12.4 / -2.7 ps) | r15 |
-| Top hold, shift FF | 0 ps | +3.2 ps, outputs met (r14: output hold -0.18 ps at `irq`) | r15 |
-| Top slew, SS | 320 ps | met (r13: 331 ps on 2 pins) | r14, r15 |
-| Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 to r15 |
-| Top clock slew, TT | 60 ps | met (r13: 64.1 ps on 22 pins) | r14, r15 |
-| core_clk insertion across both levels, SS | 600 ps | 620.7 ps (r15: 641.3 ps) | r19, `scripts/flat_check.sh clocks` |
-| core_clk skew across both levels, SS / FF | 100 ps | 104.8 / 63.1 ps (r15: 121.3 / 75.8 ps) | r19, `scripts/flat_check.sh clocks` |
-| scan_clk skew across both levels, shift SS / FF | 100 ps | 104.8 / 63.1 ps (r15: 368.6 / 212.0 ps) | r19, `scripts/flat_check.sh clocks` |
-| pin_clk skew across both levels, freerun SS / FF | 100 ps | 55.2 / 33.1 ps (r15: 63.9 / 34.1 ps) | r19, `scripts/flat_check.sh clocks` |
-| apb_clk skew, SS / FF | 100 ps | 13.7 / 6.0 ps (r15: 14.4 / 6.2 ps) | r19, `scripts/flat_check.sh clocks` |
-| Flat setup / hold across both levels, lockstep; hold in shift | 0 ps | -23.5 ps (SS) / -3.1 ps (FF); -7.0 ps (FF) (r15: -9.5 / -2.2; -13.8 ps) | r19, `scripts/flat_check.sh timing` |
+| Lane sign-off | SIGNOFF PASS | PASS, recorded | r26, r27 (first in r09) |
+| Lane setup / hold, worst mode and corner | 0 ps | +10.8 / +4.4 ps (r09: +1.5 / +4.7 ps) | r26 |
+| Lane clock latency, SS | informative | 247.8 ps (r09: 312 ps) | r26 |
+| Lane DRC and LVS | clean | clean | r09 to r26 |
+| Lane static IR drop | 1% | 0.24% (r09: 0.26%) | r26 |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks, recorded (r30: slack and clock slew failed) | r33 (first in r08) |
+| Top setup, lockstep SS | 0 ps | +3.2 ps (r21: +9.3 ps on the lane of r09) | r33 |
+| Top hold, lockstep FF / TT | 0 ps | +7.6 / +20.8 ps (r21: +6.4 / +14.7 ps) | r33 |
+| Top hold, shift FF | 0 ps | +7.6 ps (r21: +6.4 ps) | r33 |
+| Top slew, SS | 320 ps | met (r19: 342 ps on 2 pins) | r21 to r33 |
+| Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 to r33 |
+| Top clock slew, TT | 60 ps | 47.7 ps (r30: 80.3 ps on 5 pins) | r33 |
+| core_clk insertion across both levels, SS / FF | 600 ps | 587.6 / 352.2 ps (r21: 621.0 ps; r15: 641.3 ps) | r33, `scripts/flat_check.sh clocks` |
+| core_clk skew across both levels, SS / FF | 100 ps | 88.8 / 64.0 ps (r21: 104.9 / 72.8 ps; r29: 114.7 / 67.7 ps) | r33, `scripts/flat_check.sh clocks` |
+| scan_clk skew across both levels, shift SS / FF | 100 ps | 88.8 / 64.0 ps (r21: 104.9 / 72.8 ps; r15: 368.6 / 212.0 ps) | r33, `scripts/flat_check.sh clocks` |
+| pin_clk skew across both levels, freerun SS / FF | 100 ps | 37.6 / 23.4 ps (r21: 42.7 / 27.1 ps) | r33, `scripts/flat_check.sh clocks` |
+| apb_clk skew, SS / FF | 100 ps | 2.7 / 3.3 ps (r21: 14.0 / 6.1 ps) | r33, `scripts/flat_check.sh clocks` |
+| Flat setup across both levels, SS, lockstep / freerun | 0 ps | -38.4 ps (`lane_rst` into lane 0) / -18.2 ps (`datapath_reset` into lane 0); r21: -60.1 / -2.8 ps; r32: -32.2 / -27.8 ps | r33, `scripts/flat_check.sh timing` |
+| Flat hold across both levels, every mode, FF | 0 ps | +4.6 ps, shift with the lane mux legs' first stages excepted by proof (`scripts/mux_scan_proof.sh`; r32 without it: shift -22.1 ps) | r33, `scripts/flat_check.sh timing` |
 | Routed repair's extraction against sign-off's, worst 100 endpoints | informative | 0.00 ps on every endpoint, both levels, SS and FF | r15 and r09 layouts, `scripts/eco_correlation.tcl` |
-| Top DRC, LVS | clean | clean | r11 to r15 |
-| Top static IR drop | 2% | 0.98% | r15 |
-| Top power, workload | informative | 180.7 mW | r15 |
+| Top DRC, LVS | clean | clean | r11 to r33 |
+| Top static IR drop | 2% | 0.86% (r21: 0.97%) | r33 |
+| Top power, workload | informative | 180.7 mW | r15, r21, r33 |
 | Static drop per rail at 0.63 V and 4 mW per SRAM, lane + top (estimate) | 1% + 2% = 3% | VDD 0.32% + 1.20% = 1.52%, VSS 0.29% + 0.96% = 1.25% | r17, `scripts/ir_map.tcl` |
 | Power by level, workload | informative | lane 6.52 mW each, top cells 6.64 mW, SRAMs 121.68 mW (Liberty and 4 mW each) | r17, `scripts/power_split.tcl` |
 | Power by domain, workload | informative | lane_clk 48.61, core_clk 9.76 and SRAMs 121.68, pin_clk 0.15, apb_clk 0.02 mW | r17 |
@@ -108,47 +115,35 @@ run that gave it.
 
 The open items are these:
 
-* The top's run r19 fails sign-off on setup (-15.9 ps, 5 endpoints), hold
-  (-4.3 ps, 1 endpoint) and slew (2 pins); its second repair round, which
-  was to repair these on the routed wires, stopped in its clock repair on
-  a removed object, and runs next without the clock repair.
-* core_clk insertion is over 600 ps at SS across both levels: 620.7 ps in
-  r19 (641.3 ps in r15), at decoder slice 6's assembly registers, whose
-  gated tree has no delay buffer left to pass. The lanes alone reach some
-  598 ps (lane_clk) and 604 ps (their core_clk registers) late, because
-  the top's trunk takes 223 ps against 170 budgeted and the lane's own
-  tree carries some 100 ps of balancing delay (Dahlonega-VSE
-  Specification, section 12). Routing the trunk on M6 and M7 gained
-  nothing measurable, and the kit's width rules bar a wide trunk. A study
-  at the lane's tree stage cut the lane's insertion by 53 ps with the stall
-  gate taken off the gates' tree (run r20's record); it needs a lane
-  rebuild, and the top's after it.
-* The spreads across both levels at SS are 104.8 ps against 100 ps for
-  core_clk in lockstep and for scan_clk in shift (r19; 121.3 and 368.6 ps
-  in r15), between decoder slice 6's assembly registers and an SRAM clock
-  pin. The routed repair's second round, which balances the leaves again
-  on the routed wires, stopped on a removed object after shortening the
-  sel_clk chain, and was dropped from the session list until that is
-  cured.
-* Flat timing across both levels (r19): setup -23.5 ps at SS on the
-  AXI4-Stream inputs, whose budget counts flat from a lane register, with
-  six hold buffers on the path; hold -3.1 ps at FF from the lanes'
-  `cfg_rdata` into the top's CSR; hold -7.0 ps in shift at FF from
-  `scan_in` into the lanes' CSR read data (r15: -9.5, -2.2 and -13.8 ps).
-  The Dahlonega-VSE Specification, section 10, now says a port path must
-  meet its budget in both readings.
-* Setup at SS (+5.9 ps) and hold at FF (+3.2 ps) passed r15 with little
-  to spare. The routed repair's extraction equals sign-off's on the worst
-  100 endpoints of both levels; the gaps seen before came from reading the
-  constraints ahead of the parasitics, which chose other port reference
-  registers (r19 reads them after, as sign-off does). r19's repair kept 15
-  ps of hold margin and 10 ps of setup margin.
-* The committed hand-off views (`views/`) are those of r09 (lane) and r19
-  (top); the release (`signoff run --release`, and `make signoff` from a
-  clean checkout) waits for the items above.
-* The lane's routed repair keeps the route guides that each of its four
-  sessions copies; its signed-off result was routed with them, and removing
-  them would change what the incremental global route reads.
+* Flat setup across both levels misses at SS on r33 with the lane of r26:
+  -38.4 ps in lockstep on the `lane_rst` broadcast from
+  `u_stall_ctrl.lane_reset_hold` into lane 0, and -18.2 ps in lockstep and
+  freerun on `datapath_reset` into lane 0's fail record (every miss ends
+  in lane 0, the lane farthest from the south centre). The top's own
+  reading passes them (+3.2 ps on `lane_rst`), because the lane's timing
+  views hold its input checks without the lane's 5% derates:
+  `write_timing_model` sets the derates aside while it times the block,
+  and the parent's derates reach only the view's delay arcs. Branch
+  `lanetree` writes the views with each check's derate share added
+  (`flow/view_derate.tcl`: `lane_rst`'s setup check at SS from 159.0 to
+  189.5 ps, the inputs' hold checks some 18 ps tighter), and the top
+  rebuilt on them is run r34, in progress. Runs r21, r29 and r32 measured
+  the gap (-60.1, -39.9 and -32.2 ps on `lane_rst`).
+* Flat hold in shift is met with an exception that the lane's own shift
+  constraints do not carry: the paths from each lane mux leg's enable flop
+  into the other leg's first stage, which in shift run from the top's two
+  trunks (both derated, with no common path past the test clock muxes),
+  have no hold check in the flat check, since scan_mode holds the mux on
+  clock_0 for every state of its flops (`scripts/mux_scan_proof.sh`, run in
+  CI). A shift-only delay on the pin root could not clear all eight lanes
+  (r33's first tries: the trunks' mean gap differs from 11 to 22 ps by
+  lane).
+* The release (`signoff run --release`, and `make signoff` from a clean
+  checkout) waits for the flat setup above.
+* Setup margin at the top is +3.2 ps at SS. The routed repair's extraction
+  and sign-off's agree (0.00 ps on the worst 100 endpoints, r15 and r09
+  layouts), and the fourth round's repair to 10 ps read +10.19 ps before
+  its last routing, which took 7 ps from `lane_rst` into lane 0.
 * Five mutants survive the benches at the two levels (lane 7 and 13, top
   18, 100 and 103). Dahlonega-VSE Specification, section 15, argues that
   each changes no output, top 18 only at the specified clocks, but the
@@ -181,6 +176,7 @@ off.
 | `scripts/gate_clocking.sh` | the mux, same-edge and drive latency simulations of the routed netlists with SDF, and the stall paths timed flat |
 | `signoff run signoff/dvse_top.toml --only faults --out build/so_faults` | the project's own faults planted in a copy, each of which a test must catch (likewise for the lane) |
 | `scripts/reset_xcheck` | the four-state reset simulation |
+| `scripts/mux_scan_proof.sh` | the proof that the lane clock mux passes clock_0 alone while scan_mode is high, for every state of its enable flops, and the same proof seen to fail on a changed mux |
 | `scripts/scan_shift_sim NETLIST --sdf SDF --sdf-delay max` | the scan flush with the delays of one corner (`min` at FF), from an SDF written by `scripts/write_sdf.tcl` |
 | `python3 scripts/scan_description.py NETLIST TOP OUT` | each scan chain's ports, clock, length and flop order, as a plain table |
 
