@@ -205,6 +205,7 @@ include flow/backend.mk
 OWN_CHECKS = \
   "scripts/run_mux_sim.sh" \
   "scripts/reset_xcheck" \
+  "scripts/mux_scan_proof.sh" \
   "scripts/scan_shift_sim $(BUILD)/dvse_lane/final.odb" \
   "scripts/scan_shift_sim $(BUILD)/dvse_top/final.odb --chains 40-47" \
   "python3 scripts/slvt_share.py $(BUILD)/dvse_top/final.v $(BUILD)/dvse_lane/final.v --top dvse_top" \
