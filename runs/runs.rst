@@ -45,8 +45,9 @@ r32    top        timing groups   -1.8      -1.8       +7.1    0         0      
 r33    top        sign-off        +3.2      0          +7.6    0         0      4,468      fourth round; SIGNOFF PASS, clocks met
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
-The runs below analysed the signed-off layouts of r15 (top) and r09 (lane)
-and built none.
+The runs below analysed signed-off layouts and built none: r16 to r18 those
+of r15 (top) and r09 (lane), and the r33 entry the top of r33 with the lane
+of r26.
 
 =====  =========================================  ==============================================================
 Run    Analysis                                   Decided
@@ -57,4 +58,7 @@ r17    scan chains, drop per rail, power split    every chain flushed with SDF a
                                                   1.25% VSS for both levels at 0.63 V
 r18    pictures without fill, hold buffers        11,301 top hold buffers: 776 SRAM data, 1 lane boundary,
                                                   6,524 shift, 4,000 other
+r33    gate-level clocking with SDF, SS and FF    mux pulses 413 ps or more at the top, same edge within 11 ps,
+                                                  drive in 3 lane cycles, stall paths +18.5 ps setup, +191.0 ps
+                                                  hold (``runs/excerpts/r33_gate_clocking.txt``)
 =====  =========================================  ==============================================================

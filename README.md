@@ -67,10 +67,10 @@ run that gave it.
 | Freerun throughput, rows per 1,000 pin_clk cycles | 1,000 | 1,000 | bench `test=freerun_throughput` |
 | Shortest lane_clk pulse over mux switches | 400 ps | 444 ps | `scripts/run_mux_sim.sh` |
 | All lanes stop and restart on the same edge | required | met | `scripts/run_mux_sim.sh`, every bench run |
-| Shortest lane_clk / sel_clk pulse over mux switches, routed netlists with SDF, SS / FF | 400 ps | 408 / 423 ps, sel_clk 420 / 427 ps, legs never open together | r16, `scripts/gate_clocking.sh` |
-| All lanes stop and restart on the same edge, routed netlists with SDF | required | met, one edge within 12 ps across the lanes | r16, `scripts/gate_clocking.sh` |
-| Stall decision to the eight lane clock gates, flat setup / hold, both modes | 0 ps | +168.4 / +182.4 ps | r16, `scripts/gate_clocking.sh` |
-| FIFO read to north pin drive | 4 lane cycles | 3, routed netlists at SS and FF | r16, `scripts/gate_clocking.sh` |
+| Shortest lane_clk / sel_clk pulse over mux switches, routed netlists with SDF, SS / FF | 400 ps | 413 / 428 ps, sel_clk 418 / 429 ps, legs never open together (r16 on r15: 408 / 423 ps) | r33, `scripts/gate_clocking.sh` |
+| All lanes stop and restart on the same edge, routed netlists with SDF | required | met, one edge within 10 / 11 ps across the lanes at SS / FF | r33, `scripts/gate_clocking.sh` |
+| Stall decision to the eight lane clock gates, flat setup / hold, both modes | 0 ps | +18.5 / +191.0 ps (r16 on r15: +168.4 / +182.4 ps) | r33, `scripts/gate_clocking.sh` |
+| FIFO read to north pin drive | 4 lane cycles | 3, routed netlists at SS and FF | r33, `scripts/gate_clocking.sh` |
 | Line and branch coverage, lane / top | 90% | 100% / 100%, 99.5% / 99.3% | r09, r15 |
 | Lane cells (planned 24,000) | informative | 14,303 synthesized, 16,381 routed (r09: 16,453) | r09, r26 |
 | Top own cells (planned 17,000) | informative | 15,696 synthesized | r11 |
