@@ -61,4 +61,8 @@ r18    pictures without fill, hold buffers        11,301 top hold buffers: 776 S
 r33    gate-level clocking with SDF, SS and FF    mux pulses 413 ps or more at the top, same edge within 11 ps,
                                                   drive in 3 lane cycles, stall paths +18.5 ps setup, +191.0 ps
                                                   hold (``runs/excerpts/r33_gate_clocking.txt``)
+r33    scan flush, drop per rail, power split,    every chain flushed with SDF at SS and FF; drop 1.34% VDD,
+       hold buffers                               1.30% VSS for both levels; 180.5 mW; 10,950 top hold buffers
+                                                  (``runs/excerpts/r33_layout_analyses.txt``,
+                                                  ``runs/excerpts/r33_hold_buffers.txt``)
 =====  =========================================  ==============================================================

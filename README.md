@@ -100,14 +100,15 @@ run that gave it.
 | Top DRC, LVS | clean | clean | r11 to r33 |
 | Top static IR drop | 2% | 0.86% (r21: 0.97%) | r33 |
 | Top power, workload | informative | 180.7 mW | r15, r21, r33 |
-| Static drop per rail at 0.63 V and 4 mW per SRAM, lane + top (estimate) | 1% + 2% = 3% | VDD 0.32% + 1.20% = 1.52%, VSS 0.29% + 0.96% = 1.25% | r17, `scripts/ir_map.tcl` |
-| Power by level, workload | informative | lane 6.52 mW each, top cells 6.64 mW, SRAMs 121.68 mW (Liberty and 4 mW each) | r17, `scripts/power_split.tcl` |
-| Power by domain, workload | informative | lane_clk 48.61, core_clk 9.76 and SRAMs 121.68, pin_clk 0.15, apb_clk 0.02 mW | r17 |
-| Clock tree share, lane / top cells / block | informative | 39.0% / 46.0% / 13.0% (23.38 mW) | r17 |
-| Top scan chains flushed | every chain | 8 chains, 5,572 flops | r11 netlist |
-| Lane scan chains flushed | every chain | 5 chains, 4,757 flops | r09 |
-| Scan chains, lane / top own | 1,200 flops or fewer | 5 of 606 to 1,182 / 8 of 29 to 909 flops; 4 / 14 flops left out, all clock mux or reset synchronizer flops | r17, `scripts/scan_description.py` |
-| Scan flush with SDF, SS and FF | every chain | lane 5 of 5, top 8 of 8 own at both corners | r17, `scripts/scan_shift_sim --sdf` |
+| Static drop per rail at 0.63 V and 4 mW per SRAM, lane + top (estimate) | 1% + 2% = 3% | VDD 0.30% + 1.04% = 1.34%, VSS 0.27% + 1.03% = 1.30% (r17: 1.52%, 1.25%) | r33, `scripts/layout_analyses.sh` |
+| Power by level, workload | informative | 180.5 mW: lanes 6.44 mW each, top cells 7.32 mW, SRAMs 121.68 mW (Liberty and 4 mW each) | r33, `scripts/power_split.tcl` |
+| Power by domain, workload | informative | r17: lane_clk 48.61, core_clk 9.76 and SRAMs 121.68, pin_clk 0.15, apb_clk 0.02 mW | r17 |
+| Clock tree share, lane / top cells / block | informative | 38.2% / 50.6% / 12.9% (23.37 mW) (r17: 39.0% / 46.0% / 13.0%) | r33, `scripts/power_split.tcl` |
+| Top scan chains flushed | every chain | 8 chains, 5,572 flops | r33 netlist |
+| Lane scan chains flushed | every chain | 5 chains, 4,757 flops | r26 netlist |
+| Scan chains, lane / top own | 1,200 flops or fewer | 5 of 606 to 1,182 / 8 of 29 to 909 flops; 4 / 14 flops left out, all clock mux or reset synchronizer flops | r33, `scripts/scan_description.py` |
+| Scan flush with SDF, SS and FF | every chain | lane 5 of 5, top 8 of 8 own at both corners | r33, `scripts/layout_analyses.sh` |
+| Top hold buffers by class | informative | 10,950: SRAM data 907, lane boundary 49, shift 6,177, other 3,817; 323 uW, 4.4% of the top's own cells (r21: 10,564) | r33, `scripts/hold_buffers.sh` |
 | ATPG | informative | not run, no ATPG tool on the machine | r17 |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
 | Mutants caught, lane / top | 85% (control 70%) | 93.3% and 100% / 96.7% and 90% | `signoff run --only mutants` on the frozen RTL, lane testbench added |
@@ -175,6 +176,7 @@ off.
 | `scripts/run_mux_sim.sh` | the clock mux pulse-width and same-edge simulation |
 | `scripts/gate_clocking.sh` | the mux, same-edge and drive latency simulations of the routed netlists with SDF, and the stall paths timed flat |
 | `signoff run signoff/dvse_top.toml --only faults --out build/so_faults` | the project's own faults planted in a copy, each of which a test must catch (likewise for the lane) |
+| `scripts/layout_analyses.sh --lane L --top T --run NAME` | on the sign-off output folders of both levels: SDF at SS and FF, every scan chain flushed with it, the chain tables, the drop maps per rail and the power split |
 | `scripts/reset_xcheck` | the four-state reset simulation |
 | `scripts/mux_scan_proof.sh` | the proof that the lane clock mux passes clock_0 alone while scan_mode is high, for every state of its enable flops, and the same proof seen to fail on a changed mux |
 | `scripts/scan_shift_sim NETLIST --sdf SDF --sdf-delay max` | the scan flush with the delays of one corner (`min` at FF), from an SDF written by `scripts/write_sdf.tcl` |
