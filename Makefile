@@ -9,8 +9,10 @@ SHELL            := /bin/bash
 .SECONDEXPANSION:
 
 export FLOW_HOME ?= /opt/orfs/flow
-# Runs repeat exactly only at one thread count, so it is fixed.
+# Runs repeat exactly only at one thread count, so it is fixed for each level.
+# The top's detailed routing sets the length of a build, so the top takes 14.
 export THREADS   := 8
+TOP_THREADS      := 14
 export FLOW_DIR  := flow
 export SDC_DIR   := constraints
 export LIB_DIR   := build/lib
@@ -21,7 +23,9 @@ KIT_LIB_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_FILES        := rtl/dvse_pkg.sv $(filter-out rtl/dvse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 YOSYS            := yosys -q -l
-OPENROAD         := openroad -exit -no_splash -threads $(THREADS) -log
+OPENROAD          = THREADS=$(THREADS) openroad -exit -no_splash -threads $(THREADS) -log
+
+$(BUILD)/dvse_top/% $(BUILD)/handoff/dvse_top/%: private THREADS := $(TOP_THREADS)
 
 FINAL_VIEW_DIR   := $(BUILD)/dvse_lane/final_views
 FINAL_CORNERS    := slow typical fast
