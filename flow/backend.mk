@@ -172,11 +172,26 @@ TOP_ECO_ROUND_3  := lockstep:fast:pin_hold15 freerun:fast:pin_hold15 shift:fast:
 TOP_ECO_ROUND_4  := lockstep:slow:setup freerun:slow:setup \
                     lockstep:fast:pin_hold10 freerun:fast:pin_hold10 shift:fast:pin_hold10 \
                     lockstep:slow:route
+# The fourth round's result met every flat path but one: datapath_reset
+# into lane 0's fail record (vec_rst), -3.4 ps flat at SS in both
+# functional modes, where the top's own reading of the lane's timing view
+# passes it by some 4 ps (run r34). The view holds the input's setup check
+# at one slew, and flat the lane's register checks it at the slew that its
+# input buffers pass on, 7.4 to 7.5 ps apart (run r34's second and third
+# round readings). A margin in the fourth round's setup repair moved the
+# miss rather than mending it, since the last detailed routing reroutes
+# every net (branch lanemargin: -7.0 ps). After that routing, the LVT and
+# RVT cells of each lane input path under 15 ps in the top's reading take
+# their SLVT twins, which share their outline and pins, so no wire changes
+# and nothing is routed again (flow/lane_input_vt.tcl): in a flat reading
+# of run r34 with the five buffers of the vec_rst path swapped, that path
+# rose from -3.4 to +28.2 ps at SS and no hold at FF changed.
+TOP_ECO_ROUND_5  := lockstep:slow:lane_input_vt15 freerun:slow:lane_input_vt15
 TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2) $(TOP_ECO_ROUND_3) \
-                    $(TOP_ECO_ROUND_4)
+                    $(TOP_ECO_ROUND_4) $(TOP_ECO_ROUND_5)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
 $(BUILD)/dvse_top/.eco.hash: flow/pin_hold.tcl flow/sram_clock.tcl flow/hold_trim.tcl flow/clock_slew.tcl \
-  flow/session_load.tcl
+  flow/lane_input_vt.tcl flow/session_load.tcl
 
 # The incremental global route saves the guides it loaded again, so the
 # copies double with each session; every level's sessions remove them
@@ -195,20 +210,23 @@ ECO_SDC_ORDER := after
 # the session list, the content of the database it starts from, its number,
 # repairs, thread count, guide and constraint settings) matches the one kept with its database is not
 # run again, so that a round added at the end runs alone. A pin_holdN,
-# sram_clock, hold_survey, hold_trimN or clock_slew session runs
-# flow/pin_hold.tcl, flow/sram_clock.tcl, flow/hold_trim.tcl or
-# flow/clock_slew.tcl instead of flow/eco.tcl, and those scripts' content
+# sram_clock, hold_survey, hold_trimN, clock_slew or lane_input_vtN session
+# runs flow/pin_hold.tcl, flow/sram_clock.tcl, flow/hold_trim.tcl,
+# flow/clock_slew.tcl or flow/lane_input_vt.tcl instead of flow/eco.tcl,
+# and those scripts' content
 # is in their own sessions' keys rather than in every session's.
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
 	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e ' flow/pin_hold.tcl$$' -e ' flow/sram_clock.tcl$$' \
-	  -e ' flow/hold_trim.tcl$$' -e ' flow/clock_slew.tcl$$' -e ' flow/session_load.tcl$$' -e '^threads' $<); \
+	  -e ' flow/hold_trim.tcl$$' -e ' flow/clock_slew.tcl$$' -e ' flow/lane_input_vt.tcl$$' \
+	  -e ' flow/session_load.tcl$$' -e '^threads' $<); \
 	from=6_route; index=0; for session in $(ECO_SESSIONS); do \
 	  index=$$((index + 1)); \
 	  IFS=: read -r mode corner repairs <<< "$$session"; \
 	  name=6_eco_$$(printf %02d $$index)_$${mode}_$${corner}_$$repairs; \
 	  script=flow/eco.tcl; own=; \
 	  case $$repairs in pin_hold*) script=flow/pin_hold.tcl;; sram_clock) script=flow/sram_clock.tcl;; \
-	    hold_survey|hold_trim*) script=flow/hold_trim.tcl;; clock_slew) script=flow/clock_slew.tcl;; esac; \
+	    hold_survey|hold_trim*) script=flow/hold_trim.tcl;; clock_slew) script=flow/clock_slew.tcl;; \
+	    lane_input_vt*) script=flow/lane_input_vt.tcl;; esac; \
 	  [ $$script = flow/eco.tcl ] || \
 	    own="script $$(cat $$script flow/session_load.tcl | sha256sum | cut -d ' ' -f 1)"; \
 	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s guide copies %s constraints %s\n%s' "$$base" \
