@@ -200,32 +200,74 @@ include flow/backend.mk
 # ==============================================================================
 # Every level through GDS and its hand-off views, which sign-off compares with
 # the committed ones, the sign-off command at each level, then the project's
-# own checks. Each step runs even when an earlier one fails, and the target
-# fails if any did.
-OWN_CHECKS = \
+# own checks. The lane's sign-off and the RTL checks run beside the top's
+# build, and the top's netlist checks beside its sign-off, so that a rebuild
+# from an empty build folder fits in one working day. Each step runs even
+# when an earlier one fails, and the target fails if any did. Step logs and
+# times are in build/signoff-steps. SIGNOFF_ARGS=--release gives the release.
+SIGNOFF_ARGS  ?=
+SIGNOFF_STEPS := $(BUILD)/signoff-steps
+
+RTL_CHECKS = \
   "scripts/run_mux_sim.sh" \
   "scripts/reset_xcheck" \
-  "scripts/mux_scan_proof.sh" \
+  "scripts/mux_scan_proof.sh"
+
+LANE_CHECKS = \
   "scripts/scan_shift_sim $(BUILD)/dvse_lane/final.odb" \
+  "python3 scripts/utilization.py $(BUILD)/dvse_lane/4_place.odb --min-utilization 56.5 --max-utilization 59.5 --min-aspect 2.9 --max-aspect 3.1"
+
+TOP_CHECKS = \
   "scripts/scan_shift_sim $(BUILD)/dvse_top/final.odb --chains 40-47" \
   "python3 scripts/slvt_share.py $(BUILD)/dvse_top/final.v $(BUILD)/dvse_lane/final.v --top dvse_top" \
-  "python3 scripts/utilization.py $(BUILD)/dvse_lane/4_place.odb --min-utilization 56.5 --max-utilization 59.5 --min-aspect 2.9 --max-aspect 3.1" \
-  "python3 scripts/utilization.py $(BUILD)/dvse_top/4_place.odb --min-utilization 50.5 --max-utilization 53.5 --min-aspect 0.48 --max-aspect 0.52" \
-  "scripts/flat_check.sh timing" \
-  "scripts/flat_check.sh clocks" \
-  "scripts/gate_clocking.sh"
+  "python3 scripts/utilization.py $(BUILD)/dvse_top/4_place.odb --min-utilization 50.5 --max-utilization 53.5 --min-aspect 0.48 --max-aspect 0.52"
+
+# These read both levels' sign-off folders.
+FLAT_CHECKS = \
+  "scripts/flat_check.sh timing --jobs 4 --out $(BUILD)/flatcheck/timing" \
+  "scripts/flat_check.sh clocks --jobs 2 --out $(BUILD)/flatcheck/clocks" \
+  "scripts/gate_clocking.sh --jobs 2"
+
+# One step: its command, log and time, and a line in the status file
+define signoff_step
+step() { \
+  local name=$$1 start=$$(date +%s) result=PASS; \
+  shift; \
+  echo "=== $$name: $$*"; \
+  "$$@" > $(SIGNOFF_STEPS)/$$name.log 2>&1 || result=FAIL; \
+  echo "$$result  $$name  $$(( $$(date +%s) - start )) s  $$*" | tee -a $(SIGNOFF_STEPS)/status; \
+}; \
+checks() { \
+  local group=$$1 count=0; \
+  shift; \
+  for check in "$$@"; do count=$$((count + 1)); step $$group-$$count $$check; done; \
+}
+endef
+
+SIGNOFF       := signoff
+LANE_TARGETS   = lane-final $(call handoff_files,dvse_lane)
+TOP_TARGETS    = top-final handoff
 
 .PHONY: signoff
-signoff: lane-final top-final handoff
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || failed=1; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  echo "=== $$check"; \
-	  $$check || failed=1; \
-	done; \
-	exit $$failed
+signoff:
+	@rm -rf $(SIGNOFF_STEPS)
+	@mkdir -p $(SIGNOFF_STEPS)
+	@$(MAKE) --no-print-directory $(BUILD)/lib/.done
+	@$(signoff_step); \
+	checks rtl $(RTL_CHECKS) & \
+	step lane-build $(MAKE) --no-print-directory $(LANE_TARGETS); \
+	{ step lane-signoff $(SIGNOFF) run signoff/dvse_lane.toml -j 4 --out $(BUILD)/signoff/dvse_lane $(SIGNOFF_ARGS); \
+	  checks lane $(LANE_CHECKS); } & \
+	step top-build $(MAKE) --no-print-directory $(TOP_TARGETS); \
+	checks top $(TOP_CHECKS) & \
+	step top-signoff $(SIGNOFF) run signoff/dvse_top.toml -j 6 --out $(BUILD)/signoff/dvse_top $(SIGNOFF_ARGS); \
+	wait; \
+	count=0; \
+	for check in $(FLAT_CHECKS); do count=$$((count + 1)); step flat-$$count $$check & done; \
+	wait; \
+	echo "=== summary"; \
+	sort -k2 $(SIGNOFF_STEPS)/status; \
+	! grep -q '^FAIL' $(SIGNOFF_STEPS)/status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -170,7 +170,7 @@ off.
 | `make lane-views` | the lane's LEF and Liberty views from placement, for early checks of the top |
 | `make lane-final` / `make top-final` | clock tree, routing, routed repair, fill, GDS and final views of a level |
 | `make handoff` | both levels built, and their GDS, LEF, netlist, scan chains, Liberty and SPEF by corner and SDC by mode and corner written to `build/handoff/`; the text views are committed in `views/` and compared at sign-off |
-| `make signoff` | every level to GDS and its hand-off, the sign-off command at each level, then the own checks |
+| `make signoff` | every level to GDS and its hand-off, the sign-off command at each level and the own checks, the lane's sign-off beside the top's build; step logs, verdicts and times in `build/signoff-steps/` (`SIGNOFF_ARGS=--release` for the release bars) |
 | `signoff run signoff/dvse_top.toml --only bench --out build/so_bench` | the testbench runs |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | the reference model's own tests |
 | `scripts/run_mux_sim.sh` | the clock mux pulse-width and same-edge simulation |
