@@ -43,6 +43,7 @@ r30    top        sign-off        -15.7     -30.6      +3.4    0         0      
 r31    top        flat clocks     -         -          -       0         -      -          SRAM clocks delayed: every clock target met
 r32    top        timing groups   -1.8      -1.8       +7.1    0         0      -          third round: AXI met; cfg_wdata -1.8 ps open
 r33    top        sign-off        +3.2      0          +7.6    0         0      4,468      fourth round; SIGNOFF PASS, clocks met
+r34    lane       sign-off        +10.8     0          +4.4    0         0      2,939      empty build folder, derated views; r27 matched
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed signed-off layouts and built none: r16 to r18 those

@@ -1,0 +1,48 @@
+===================================================================
+r34  Both levels rebuilt from an empty build folder, derated views
+===================================================================
+
+Both levels of branch ``lanetree`` were built from a clean checkout of
+commit 3a8b5a7 on an empty build folder, on a machine of 15 cores at
+2.0 GHz that had run none of the earlier builds. The lane's timing views
+carry its 5% derates in their input checks (``flow/view_derate.tcl``), and
+the top is built and repaired on them. The lane stays at 8 threads; the
+top was started at 8 and restarted at 14 threads after 12 minutes, once
+the lane's time was known (commit dbda41e).
+
+1. Lane
+=======
+
+The lane took 97 minutes from synthesis to its final views at 8 threads,
+68 of them in its two detailed routings, against 70 minutes for r27 on the
+earlier machine. Its hand-off views equal the committed ones of r26 byte
+for byte (abstract LEF, scan description and the nine constraint files),
+and its three Liberty views differ from r26's only in the check values
+that the derate script adds to. At SS the first input's checks read:
+
+=====================  ===========  ===========
+Check of the view      r26          r34
+=====================  ===========  ===========
+hold, rising           129.88 ps    148.18 ps
+hold, falling          149.73 ps    167.66 ps
+setup, rising          -47.56 ps    -34.99 ps
+setup, falling         -72.62 ps    -60.85 ps
+=====================  ===========  ===========
+
+``signoff run signoff/dvse_lane.toml -j 4`` on the build gave SIGNOFF
+PASS in 38 minutes (29 checks passed; lock, frozen, macros, antenna and
+levels not applicable). Its record check compared the run with r27's
+figures and passed 18 of 18: setup +10.77 ps, hold +4.44 ps, 2,939.4 um2
+of cells, 97,894 um of wire and 6.44 mW, each as in r27. The lane's flow
+therefore repeats on another machine of the same kind. The run was made in
+a folder beside which the locked limits did not lie, so its lock check had
+nothing to compare; the lock is judged in every run made from the
+project's own checkout.
+
+2. Top
+======
+
+The top's first detailed routing took 46 minutes at 14 threads (11.1
+cores busy on average). Its routed repair was still running when this
+record was written; its sessions, sign-off and flat checks follow in the
+next part of this record.

@@ -50,8 +50,11 @@ of this section come from the layouts of commit 94ce02b (flow of commit
 * Branch `lanetree` carries the cause's fix: the lane's timing views now
   hold its input checks with the lane's 5% derates (`flow/view_derate.tcl`;
   `write_timing_model` sets the derates aside), which tightens the check
-  of `lane_rst` by 30.5 ps at SS. The top rebuilt on those views (run r34)
-  is in progress and not yet signed off.
+  of `lane_rst` by 30.5 ps at SS. Run r34 builds both levels on that
+  branch from an empty build folder: its lane came out as r26's (hand-off
+  views byte for byte the same but for the derated checks) and passes
+  sign-off with every figure of r27's record matched; its top, built at
+  14 threads, is in its routed repair and not yet signed off.
 
 The figures below come from the runs named. The runs are recorded in
 `runs/` and listed in `runs/runs.rst`; the sign-off summaries are in
@@ -128,7 +131,7 @@ The open items are these:
   `lanetree` writes the views with each check's derate share added
   (`flow/view_derate.tcl`: `lane_rst`'s setup check at SS from 159.0 to
   189.5 ps, the inputs' hold checks some 18 ps tighter), and the top
-  rebuilt on them is run r34, in progress. Runs r21, r29 and r32 measured
+  rebuilt on them is run r34, in its routed repair. Runs r21, r29 and r32 measured
   the gap (-60.1, -39.9 and -32.2 ps on `lane_rst`).
 * Flat hold in shift is met with an exception that the lane's own shift
   constraints do not carry: the paths from each lane mux leg's enable flop
