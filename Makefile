@@ -211,7 +211,8 @@ SIGNOFF_STEPS := $(BUILD)/signoff-steps
 RTL_CHECKS = \
   "scripts/run_mux_sim.sh" \
   "scripts/reset_xcheck" \
-  "scripts/mux_scan_proof.sh"
+  "scripts/mux_scan_proof.sh" \
+  "scripts/mutant_proofs.sh"
 
 LANE_CHECKS = \
   "scripts/scan_shift_sim $(BUILD)/dvse_lane/final.odb" \

@@ -940,6 +940,12 @@ The six mutants that survived the top testbench alone were traced through the
 RTL. One is caught by the lane testbench, and the other five change no output
 at the specified clocks, for the reasons below. The command's own proof does
 not decide them within its time, so they stay survivors in its counts.
+Three of them (lane 13, top 100 and top 103) are proved equivalent to the
+unchanged module by ``scripts/mutant_proofs.sh``: both copies start from one
+arbitrary state, every output is compared at every step, and each register
+takes a new value only in a step that holds an edge of its clock, so that
+core_clk and lane_clk edges come in any order and ratio. The other two rest
+on timing that a proof without delays cannot represent, and are argued only.
 
 =======  =====  ====================================  ==============================================
 Level    No.    Mutant                                Outcome
@@ -958,13 +964,13 @@ lane     7      record FIFO row 4 clocked on the      equivalent. The gate opens
                                                       it can be read.
 lane     11     acknowledge synchronizer one stage    caught by the lane testbench, which sees
                 short                                 ``cfg_ack`` in the cycle after C0+7
-lane     13     register index bit 5 ignored in the   equivalent. The decode also matches index
-                FORMAT1 decode                        0x21 (FAIL_COUNT1), but the index and the
-                                                      count select are loaded at one edge from one
-                                                      access address. Index 0x21 therefore always
-                                                      comes with count select bit 1 set, and the
-                                                      read takes the counter, never the register
-                                                      value.
+lane     13     register index bit 5 ignored in the   equivalent, proved. The decode also matches
+                FORMAT1 decode                        index 0x21 (FAIL_COUNT1), but the index and
+                                                      the count select are loaded at one edge from
+                                                      one access address. Index 0x21 therefore
+                                                      always comes with count select bit 1 set, and
+                                                      the read takes the counter, never the
+                                                      register value.
 top      18     APB request address bit 0 cleared     equivalent at the specified clocks. A request
                 one apb_clk cycle after the setup     reaches the CSR only while it is idle, and the
                 edge                                  CSR captures the address at the third core_clk
@@ -973,22 +979,38 @@ top      18     APB request address bit 0 cleared     equivalent at the specifie
                                                       The bit is cleared 10 ns after that edge, so
                                                       only a core_clk period above 2.5 ns could
                                                       show the mutant.
-top      100    lane access timer bit 7 inverted      equivalent. Every reader sees the inverted
-                                                      bit, the timer's own increment included, so k
-                                                      cycles after the timer is cleared it reads
-                                                      0x80 + 0x81 k (mod 256) instead of k. Both
-                                                      are 0xFF exactly when k is 255 (mod 256), and
-                                                      the timer is read only by its compare with
-                                                      all ones.
-top      103    lane counter select loaded while no   equivalent. The select is loaded in each lane
-                access is pending                     cycle without an access instead. Its source,
-                                                      the access index, is held from the take on
-                                                      the core side until the answer, and the
-                                                      access reaches the lane two synchronizer
-                                                      stages after the take. The select therefore
-                                                      holds the new index from the cycle before
-                                                      the access until the read.
+top      100    lane access timer bit 7 inverted      equivalent, proved. Every reader sees the
+                                                      inverted bit, the timer's own increment
+                                                      included, so k cycles after the timer is
+                                                      cleared it reads 0x80 + 0x81 k (mod 256)
+                                                      instead of k. Both are 0xFF exactly when k is
+                                                      255 (mod 256), and the timer is read only by
+                                                      its compare with all ones.
+top      103    lane counter select loaded while no   equivalent, proved. The select is loaded in
+                access is pending                     each lane cycle without an access instead.
+                                                      Its source, the access index, is loaded at
+                                                      each take on the core side and, outside a
+                                                      reset, changes only while the lane side is
+                                                      idle. The access reaches the lane two
+                                                      synchronizer stages after the take, so the
+                                                      select holds the new index from the cycle
+                                                      before the access until the read.
 =======  =====  ====================================  ==============================================
+
+The proofs of the lane register mutants (13 and 103) hold under the input
+rules below, which the top gives the lane (sections 8.1 and 8.3). Without the
+reset rules the toggle handshake of the lane registers can fall out of step,
+and the unchanged module then answers a read with another access's data as
+well. The rules are written in ``tests/mutant_proofs/dvse_lane_csr_proof.sv``.
+
+* Both resets are high in the first step, and every step holds an edge of
+  at least one clock.
+* ``vec_rst`` and the register request and address change only after a
+  core_clk edge.
+* ``lane_rst`` falls only after a lane_clk edge, and only after eight lane_clk
+  edges counted from the second core_clk edge of that reset.
+* ``vec_rst`` is high after every core_clk edge that saw ``lane_rst`` high,
+  and rises at no other edge.
 
 The sign-off configurations also list faults particular to this design, as
 patches and one damaged input under ``tests/faults/``. The sign-off command

@@ -115,6 +115,7 @@ run that gave it.
 | ATPG | informative | not run, no ATPG tool on the machine | r17 |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
 | Mutants caught, lane / top | 85% (control 70%) | 93.3% and 100% / 96.7% and 90% | `signoff run --only mutants` on the frozen RTL, lane testbench added |
+| Surviving mutants proved equivalent | informative | 3 of 5 (lane 13, top 100, top 103); lane 7 and top 18 argued only | `scripts/mutant_proofs.sh` |
 | Project faults caught, lane / top | every fault | 2 of 2 / 4 of 4 | `signoff run --only faults` |
 
 The open items are these:
@@ -149,10 +150,13 @@ The open items are these:
   layouts), and the fourth round's repair to 10 ps read +10.19 ps before
   its last routing, which took 7 ps from `lane_rst` into lane 0.
 * Five mutants survive the benches at the two levels (lane 7 and 13, top
-  18, 100 and 103). Dahlonega-VSE Specification, section 15, argues that
-  each changes no output, top 18 only at the specified clocks, but the
-  sign-off command's own proof does not decide them, so they stay survivors
-  in its counts. The sixth (lane 11) is caught by the lane testbench
+  18, 100 and 103), and the sign-off command's own proof does not decide
+  them, so they stay survivors in its counts. `scripts/mutant_proofs.sh`
+  proves three of them equivalent to the unchanged module (lane 13, top 100
+  and 103; the lane ones under the reset rules that the top gives the lane,
+  Dahlonega-VSE Specification, section 15), and sees each of three changed
+  modules fail the same proofs. Lane 7 and top 18 rest on timing that a
+  proof without delays cannot represent, and are argued in section 15 only. The sixth (lane 11) is caught by the lane testbench
   (`tb/dvse_lane_tb.sv`), which the command does not count at a release;
   there the lane stands at 27 of 30.
 
@@ -181,6 +185,7 @@ off.
 | `signoff run signoff/dvse_top.toml --only faults --out build/so_faults` | the project's own faults planted in a copy, each of which a test must catch (likewise for the lane) |
 | `scripts/layout_analyses.sh --lane L --top T --run NAME` | on the sign-off output folders of both levels: SDF at SS and FF, every scan chain flushed with it, the chain tables, the drop maps per rail and the power split |
 | `scripts/reset_xcheck` | the four-state reset simulation |
+| `scripts/mutant_proofs.sh` | the equivalence proofs of the surviving mutants against the unchanged modules, with three changed modules that must fail them |
 | `scripts/mux_scan_proof.sh` | the proof that the lane clock mux passes clock_0 alone while scan_mode is high, for every state of its enable flops, and the same proof seen to fail on a changed mux |
 | `scripts/scan_shift_sim NETLIST --sdf SDF --sdf-delay max` | the scan flush with the delays of one corner (`min` at FF), from an SDF written by `scripts/write_sdf.tcl` |
 | `python3 scripts/scan_description.py NETLIST TOP OUT` | each scan chain's ports, clock, length and flop order, as a plain table |
