@@ -43,6 +43,22 @@ project's own checkout.
 ======
 
 The top's first detailed routing took 46 minutes at 14 threads (11.1
-cores busy on average). Its routed repair was still running when this
-record was written; its sessions, sign-off and flat checks follow in the
-next part of this record.
+cores busy on average); each later routing session takes about 40. The
+sessions read the lane's derated checks, and the first repair round's
+setup session at SS found the ``lane_rst`` broadcast into lane 0 short:
+
+========  ===================================  ===========  ===========
+Session   Mode, corner, repair                 Before       After
+========  ===================================  ===========  ===========
+8         lockstep SS, design margin, setup    -107.1 ps    -6.1 ps
+                                                            (``lane_rst``)
+10        lockstep SS, clock, design, setup    -12.6 ps     +10.1 ps
+17        lockstep SS, design margin, setup    -13.7 ps     +10.1 ps
+21        detailed routing                     0 violations
+========  ===================================  ===========  ===========
+
+The first run of r34 on the earlier machine, at 8 threads, read the same
+figures in these sessions before it was stopped, so the top's repair
+repeats across the two thread counts so far. The third and fourth rounds
+were running when this part was written. Sign-off and the flat checks
+follow once the top is finished.
