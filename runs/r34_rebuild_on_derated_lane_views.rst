@@ -84,9 +84,11 @@ hold, worst                                            -            +6.9 ps
 
 The derated views close the ``lane_rst`` gap of r33 (38.4 ps flat), and
 that of ``vec_rst`` shrinks to 7.5 ps (r33: -18.2 ps flat). The view's
-scalar check of 40.7 ps stands against 44.7 ps that the flat path spends
-inside the lane (263.8 ps of data, 243.4 ps of clock, 24.3 ps of setup), at
-the pin's real slew (39.2 ps) rather than the view's. The routing of
+scalar check of 40.7 ps stands against about 44.7 ps that the flat path
+spends inside the lane (263.8 ps of data from the pin arrival that the top
+reads, 243.4 ps of clock, 24.3 ps of setup), at the pin's real slew (39.2
+ps) rather than the view's; the other 3.5 ps lie in the two readings of the
+capture clock at the lane's clock pin. The routing of
 session 21 took the path from the +10.1 ps that session 17 had repaired
 to -0.1 ps. The fourth round repairs setup to 10 ps on the third round's
 wires, which covers the residual only if its last routing takes less than
