@@ -61,36 +61,37 @@ The first run of r34 on the earlier machine, at 8 threads, read the same
 figures in these sessions before it was stopped, so the top's repair
 repeats across the two thread counts so far.
 
-3. Flat Reading of the Second Round
-===================================
+3. Flat Readings of the Second and Third Rounds
+===============================================
 
-The second round's routed database (session 21) was read flat at SS in
-both functional modes, with the parasitics that session 22 extracted from
-it and the lane's sign-off netlist and parasitics. The reading is
+The second and third rounds' routed databases (sessions 21 and 28) were
+read flat at SS in both functional modes, each with the parasitics that
+the next session extracted from it and the lane's sign-off netlist and parasitics. The reading is
 informative only: that extraction names 459 objects that the netlist
 written from the database does not hold, and 17 SRAM clock nets lack a
 load, so the flat check fails its own ``spef_names`` and ``partial`` items.
 The top's own reading of the same database and parasitics, with the
 derated lane views, was taken beside it.
 
-=====================================================  ===========  ===========
-Path at SS, lockstep                                   Top          Flat
-=====================================================  ===========  ===========
-``lane_rst`` broadcast into lane 0                     +26.2 ps     met
-``datapath_reset`` into lane 0's fail record           -0.1 ps      -7.6 ps
-(``vec_rst``, ``u_fail_record.read_binary[3]``)
-hold, worst                                            -            +6.9 ps
-=====================================================  ===========  ===========
+=====================================================  ============  ============
+Path at SS, lockstep                                   Top           Flat
+=====================================================  ============  ============
+``lane_rst`` broadcast into lane 0, round 2 / 3        +26.2 / 27.4  met / met
+``datapath_reset`` into lane 0's fail record,          -0.1 / +2.3   -7.6 / -5.1
+round 2 / 3 (``vec_rst``)
+hold, worst, round 2 / 3                               -             +6.9 / +16.6
+=====================================================  ============  ============
 
 The derated views close the ``lane_rst`` gap of r33 (38.4 ps flat), and
-that of ``vec_rst`` shrinks to 7.5 ps (r33: -18.2 ps flat). The view's
+that of ``vec_rst`` shrinks to 7.5 ps after the second round and 7.4 ps
+after the third (r33: -18.2 ps flat). The view's
 scalar check of 40.7 ps stands against about 44.7 ps that the flat path
 spends inside the lane (263.8 ps of data from the pin arrival that the top
 reads, 243.4 ps of clock, 24.3 ps of setup), at the pin's real slew (39.2
 ps) rather than the view's; the other 3.5 ps lie in the two readings of the
 capture clock at the lane's clock pin. The routing of
 session 21 took the path from the +10.1 ps that session 17 had repaired
-to -0.1 ps. The fourth round repairs setup to 10 ps on the third round's
-wires, which covers the residual only if its last routing takes less than
-2.5 ps from this path. The third and fourth rounds were running when this
+to -0.1 ps. The fourth round's setup session read the third round's wires
+and repaired them to +10.1 ps, which covers the residual only if the
+round's last routing takes less than 2.6 ps from this path. The third and fourth rounds were running when this
 part was written; sign-off and the flat checks of the finished top follow.
