@@ -89,9 +89,10 @@ scalar check of 40.7 ps stands against about 44.7 ps that the flat path
 spends inside the lane (263.8 ps of data from the pin arrival that the top
 reads, 243.4 ps of clock, 24.3 ps of setup), at the pin's real slew (39.2
 ps) rather than the view's; the other 3.5 ps lie in the two readings of the
-capture clock at the lane's clock pin. The routing of
-session 21 took the path from the +10.1 ps that session 17 had repaired
-to -0.1 ps. The fourth round's setup session read the third round's wires
-and repaired them to +10.1 ps, which covers the residual only if the
-round's last routing takes less than 2.6 ps from this path. The third and fourth rounds were running when this
-part was written; sign-off and the flat checks of the finished top follow.
+capture clock at the lane's clock pin. The routing of session 21 took the
+path from the +10.1 ps that session 17 had repaired to -0.1 ps. The
+fourth round's setup session read the third round's wires and repaired
+them to +10.1 ps, which covers the residual only if the round's last
+routing takes less than 2.6 ps from this path. The fourth round was
+running when this part was written; sign-off and the flat checks of the
+finished top follow.
