@@ -96,3 +96,13 @@ them to +10.1 ps, which covers the residual only if the round's last
 routing takes less than 2.6 ps from this path. The fourth round was
 running when this part was written; sign-off and the flat checks of the
 finished top follow.
+
+4. Fourth Round at 20 ps
+========================
+
+Because the residual stays at 7.4 to 7.5 ps from round to round, branch
+``lanemargin`` (commit 11ba486) repairs the fourth round's setup to 20 ps
+in both functional modes. Its build starts from a copy of r34's build
+folder after session 28: every earlier session kept its key, and its
+first setup session read +20.2 ps at SS (102 cells resized, 2 buffers).
+Its routing was still running when this part was written.

@@ -145,6 +145,10 @@ The open items are these:
   lane).
 * The release (`signoff run --release`, and `make signoff` from a clean
   checkout) waits for the flat setup above.
+* The lane's final views and insertion files, the pictures and the
+  hand-off files follow their inputs' dates, not content stamps, so a new
+  checkout over a kept build folder writes them again (some 10 minutes for
+  the lane's views) although the stamped stages before them are kept.
 * Setup margin at the top is +3.2 ps at SS. The routed repair's extraction
   and sign-off's agree (0.00 ps on the worst 100 endpoints, r15 and r09
   layouts), and the fourth round's repair to 10 ps read +10.19 ps before
