@@ -55,19 +55,23 @@ Session   Mode, corner, repair                 Before       After
 10        lockstep SS, clock, design, setup    -12.6 ps     +10.1 ps
 17        lockstep SS, design margin, setup    -13.7 ps     +10.1 ps
 21        detailed routing                     0 violations
+29        lockstep SS, setup                   -21.5 ps     +10.1 ps
+30        freerun SS, setup                    +10.2 ps     nothing to
+                                                            repair
+34        detailed routing                     finished
 ========  ===================================  ===========  ===========
 
 The first run of r34 on the earlier machine, at 8 threads, read the same
 figures in these sessions before it was stopped, so the top's repair
 repeats across the two thread counts so far.
 
-3. Flat Readings of the Second and Third Rounds
-===============================================
+3. Flat Readings
+================
 
 The second and third rounds' routed databases (sessions 21 and 28) were
 read flat at SS in both functional modes, each with the parasitics that
-the next session extracted from it and the lane's sign-off netlist and parasitics. The reading is
-informative only: that extraction names 459 objects that the netlist
+the next session extracted from it and the lane's sign-off netlist and
+parasitics. These readings are informative only: that extraction names 459 objects that the netlist
 written from the database does not hold, and 17 SRAM clock nets lack a
 load, so the flat check fails its own ``spef_names`` and ``partial`` items.
 The top's own reading of the same database and parasitics, with the
@@ -93,9 +97,15 @@ capture clock at the lane's clock pin. The routing of session 21 took the
 path from the +10.1 ps that session 17 had repaired to -0.1 ps. The
 fourth round's setup session read the third round's wires and repaired
 them to +10.1 ps, which covers the residual only if the round's last
-routing takes less than 2.6 ps from this path. The fourth round was
-running when this part was written; sign-off and the flat checks of the
-finished top follow.
+routing takes less than 2.6 ps from this path. It took more.
+
+The finished top (the flow's own extraction of ``final.odb``, read with
+the lane's sign-off netlist and parasitics, every item of the flat check
+clean but setup) reads flat setup at SS of -3.4 ps in lockstep and in
+freerun, on the ``vec_rst`` path above (``datapath_reset`` into
+``u_lane_0/u_fail_record.read_binary[3]``, TNS -3.4 ps), and flat hold of
++16.6 ps. ``lane_rst`` meets. r34 therefore still misses flat setup,
+by 3.4 ps against r33's 38.4 ps, and is not taken to sign-off.
 
 4. Fourth Round at 20 ps
 ========================
@@ -104,5 +114,8 @@ Because the residual stays at 7.4 to 7.5 ps from round to round, branch
 ``lanemargin`` (commit 11ba486) repairs the fourth round's setup to 20 ps
 in both functional modes. Its build starts from a copy of r34's build
 folder after session 28: every earlier session kept its key, and its
-first setup session read +20.2 ps at SS (102 cells resized, 2 buffers).
-Its routing was still running when this part was written.
+setup sessions read +20.2 ps at SS in both functional modes (102 cells
+resized and 2 buffers in lockstep), and its pin-hold sessions left one pin
+at 8.6 ps as r34's did. Its last routing (session 34) was stopped
+unfinished at the end of the working session, so that r34's could finish;
+it restarts from session 33's kept database.

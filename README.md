@@ -53,8 +53,12 @@ of this section come from the layouts of commit 94ce02b (flow of commit
   of `lane_rst` by 30.5 ps at SS. Run r34 builds both levels on that
   branch from an empty build folder: its lane came out as r26's (hand-off
   views byte for byte the same but for the derated checks) and passes
-  sign-off with every figure of r27's record matched; its top, built at
-  14 threads, is in its routed repair and not yet signed off.
+  sign-off with every figure of r27's record matched. Its top, built at
+  14 threads, meets flat setup on `lane_rst` and misses by 3.4 ps at SS on
+  `vec_rst` into lane 0 (r33: 18.2 ps), a residual of some 7.5 ps between
+  the view-based and the flat reading that the fourth round's 10 ps setup
+  margin does not cover; branch `lanemargin` repairs that round to 20 ps
+  and is not finished. Neither is signed off.
 
 The figures below come from the runs named. The runs are recorded in
 `runs/` and listed in `runs/runs.rst`; the sign-off summaries are in
@@ -132,7 +136,8 @@ The open items are these:
   `lanetree` writes the views with each check's derate share added
   (`flow/view_derate.tcl`: `lane_rst`'s setup check at SS from 159.0 to
   189.5 ps, the inputs' hold checks some 18 ps tighter), and the top
-  rebuilt on them is run r34, in its routed repair. Runs r21, r29 and r32 measured
+  rebuilt on them is run r34: flat setup -3.4 ps on `vec_rst` into lane 0,
+  `lane_rst` met, flat hold +16.6 ps (the finished top's own extraction). Runs r21, r29 and r32 measured
   the gap (-60.1, -39.9 and -32.2 ps on `lane_rst`).
 * Flat hold in shift is met with an exception that the lane's own shift
   constraints do not carry: the paths from each lane mux leg's enable flop
