@@ -116,6 +116,10 @@ in both functional modes. Its build starts from a copy of r34's build
 folder after session 28: every earlier session kept its key, and its
 setup sessions read +20.2 ps at SS in both functional modes (102 cells
 resized and 2 buffers in lockstep), and its pin-hold sessions left one pin
-at 8.6 ps as r34's did. Its last routing (session 34) was stopped
-unfinished at the end of the working session, so that r34's could finish;
-it restarts from session 33's kept database.
+at 8.6 ps as r34's did. Its last routing was first stopped so that
+r34's could finish, then run again from session 33's kept database. The
+finished top reads flat setup at SS of -7.0 ps in both functional modes,
+on the same path (``vec_rst`` into ``u_lane_0/u_fail_record.read_binary[3]``),
+and flat hold of +16.6 ps: worse than r34's -3.4 ps, so the extra margin
+did not reach that path through the last routing. The 20 ps round is not
+a fix; the path's cause has to be read from this layout.

@@ -57,8 +57,9 @@ of this section come from the layouts of commit 94ce02b (flow of commit
   14 threads, meets flat setup on `lane_rst` and misses by 3.4 ps at SS on
   `vec_rst` into lane 0 (r33: 18.2 ps), a residual of some 7.5 ps between
   the view-based and the flat reading that the fourth round's 10 ps setup
-  margin does not cover; branch `lanemargin` repairs that round to 20 ps
-  and is not finished. Neither is signed off.
+  margin does not cover. Branch `lanemargin`, which repairs that round to
+  20 ps, reads -7.0 ps on the same path after its last routing. Neither
+  is signed off.
 
 The figures below come from the runs named. The runs are recorded in
 `runs/` and listed in `runs/runs.rst`; the sign-off summaries are in
