@@ -50,8 +50,16 @@ of this section come from the layouts of commit 94ce02b (flow of commit
 * Branch `lanetree` carries the cause's fix: the lane's timing views now
   hold its input checks with the lane's 5% derates (`flow/view_derate.tcl`;
   `write_timing_model` sets the derates aside), which tightens the check
-  of `lane_rst` by 30.5 ps at SS. The top rebuilt on those views (run r34)
-  is in progress and not yet signed off.
+  of `lane_rst` by 30.5 ps at SS. Run r34 builds both levels on that
+  branch from an empty build folder: its lane came out as r26's (hand-off
+  views byte for byte the same but for the derated checks) and passes
+  sign-off with every figure of r27's record matched. Its top, built at
+  14 threads, meets flat setup on `lane_rst` and misses by 3.4 ps at SS on
+  `vec_rst` into lane 0 (r33: 18.2 ps), a residual of some 7.5 ps between
+  the view-based and the flat reading that the fourth round's 10 ps setup
+  margin does not cover. Branch `lanemargin`, which repairs that round to
+  20 ps, reads -7.0 ps on the same path after its last routing. Neither
+  is signed off.
 
 The figures below come from the runs named. The runs are recorded in
 `runs/` and listed in `runs/runs.rst`; the sign-off summaries are in
@@ -112,6 +120,7 @@ run that gave it.
 | ATPG | informative | not run, no ATPG tool on the machine | r17 |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
 | Mutants caught, lane / top | 85% (control 70%) | 93.3% and 100% / 96.7% and 90% | `signoff run --only mutants` on the frozen RTL, lane testbench added |
+| Surviving mutants proved equivalent | informative | 3 of 5 (lane 13, top 100, top 103); lane 7 and top 18 argued only | `scripts/mutant_proofs.sh` |
 | Project faults caught, lane / top | every fault | 2 of 2 / 4 of 4 | `signoff run --only faults` |
 
 The open items are these:
@@ -128,7 +137,8 @@ The open items are these:
   `lanetree` writes the views with each check's derate share added
   (`flow/view_derate.tcl`: `lane_rst`'s setup check at SS from 159.0 to
   189.5 ps, the inputs' hold checks some 18 ps tighter), and the top
-  rebuilt on them is run r34, in progress. Runs r21, r29 and r32 measured
+  rebuilt on them is run r34: flat setup -3.4 ps on `vec_rst` into lane 0,
+  `lane_rst` met, flat hold +16.6 ps (the finished top's own extraction). Runs r21, r29 and r32 measured
   the gap (-60.1, -39.9 and -32.2 ps on `lane_rst`).
 * Flat hold in shift is met with an exception that the lane's own shift
   constraints do not carry: the paths from each lane mux leg's enable flop
@@ -141,15 +151,22 @@ The open items are these:
   lane).
 * The release (`signoff run --release`, and `make signoff` from a clean
   checkout) waits for the flat setup above.
+* The lane's final views and insertion files, the pictures and the
+  hand-off files follow their inputs' dates, not content stamps, so a new
+  checkout over a kept build folder writes them again (some 10 minutes for
+  the lane's views) although the stamped stages before them are kept.
 * Setup margin at the top is +3.2 ps at SS. The routed repair's extraction
   and sign-off's agree (0.00 ps on the worst 100 endpoints, r15 and r09
   layouts), and the fourth round's repair to 10 ps read +10.19 ps before
   its last routing, which took 7 ps from `lane_rst` into lane 0.
 * Five mutants survive the benches at the two levels (lane 7 and 13, top
-  18, 100 and 103). Dahlonega-VSE Specification, section 15, argues that
-  each changes no output, top 18 only at the specified clocks, but the
-  sign-off command's own proof does not decide them, so they stay survivors
-  in its counts. The sixth (lane 11) is caught by the lane testbench
+  18, 100 and 103), and the sign-off command's own proof does not decide
+  them, so they stay survivors in its counts. `scripts/mutant_proofs.sh`
+  proves three of them equivalent to the unchanged module (lane 13, top 100
+  and 103; the lane ones under the reset rules that the top gives the lane,
+  Dahlonega-VSE Specification, section 15), and sees each of three changed
+  modules fail the same proofs. Lane 7 and top 18 rest on timing that a
+  proof without delays cannot represent, and are argued in section 15 only. The sixth (lane 11) is caught by the lane testbench
   (`tb/dvse_lane_tb.sv`), which the command does not count at a release;
   there the lane stands at 27 of 30.
 
@@ -170,7 +187,7 @@ off.
 | `make lane-views` | the lane's LEF and Liberty views from placement, for early checks of the top |
 | `make lane-final` / `make top-final` | clock tree, routing, routed repair, fill, GDS and final views of a level |
 | `make handoff` | both levels built, and their GDS, LEF, netlist, scan chains, Liberty and SPEF by corner and SDC by mode and corner written to `build/handoff/`; the text views are committed in `views/` and compared at sign-off |
-| `make signoff` | every level to GDS and its hand-off, the sign-off command at each level, then the own checks |
+| `make signoff` | every level to GDS and its hand-off, the sign-off command at each level and the own checks, the lane's sign-off beside the top's build; step logs, verdicts and times in `build/signoff-steps/` (`SIGNOFF_ARGS=--release` for the release bars) |
 | `signoff run signoff/dvse_top.toml --only bench --out build/so_bench` | the testbench runs |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | the reference model's own tests |
 | `scripts/run_mux_sim.sh` | the clock mux pulse-width and same-edge simulation |
@@ -178,6 +195,7 @@ off.
 | `signoff run signoff/dvse_top.toml --only faults --out build/so_faults` | the project's own faults planted in a copy, each of which a test must catch (likewise for the lane) |
 | `scripts/layout_analyses.sh --lane L --top T --run NAME` | on the sign-off output folders of both levels: SDF at SS and FF, every scan chain flushed with it, the chain tables, the drop maps per rail and the power split |
 | `scripts/reset_xcheck` | the four-state reset simulation |
+| `scripts/mutant_proofs.sh` | the equivalence proofs of the surviving mutants against the unchanged modules, with three changed modules that must fail them |
 | `scripts/mux_scan_proof.sh` | the proof that the lane clock mux passes clock_0 alone while scan_mode is high, for every state of its enable flops, and the same proof seen to fail on a changed mux |
 | `scripts/scan_shift_sim NETLIST --sdf SDF --sdf-delay max` | the scan flush with the delays of one corner (`min` at FF), from an SDF written by `scripts/write_sdf.tcl` |
 | `python3 scripts/scan_description.py NETLIST TOP OUT` | each scan chain's ports, clock, length and flop order, as a plain table |
