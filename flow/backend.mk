@@ -256,11 +256,16 @@ $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.lefs: $(BUILD)/%/final.
 GDS_FILES_dvse_lane := $(KIT_GDS)
 GDS_FILES_dvse_top  := $(KIT_GDS) $(BUILD)/dvse_lane/final.gds
 
-# The SRAMs have no layout in the kit and stay black boxes.
+# The SRAMs have no layout in the kit and stay black boxes. A wire that the
+# DEF reader still joins is drawn shorter than the database holds it, and
+# fails the stream.
 $(BUILD)/%/final.gds: $(BUILD)/%/.gds.hash
 	$(KLAYOUT) -r flow/gds.py -rd design=$* -rd def_file=$(@D)/final.def \
 	  -rd lef_list=$(@D)/final.lefs -rd gds_files="$(GDS_FILES_$*)" -rd tech_file=$(KIT_LYT) \
 	  -rd allow_empty='fakeram_.*' -rd out_file=$@ 2>&1 | tee $(@D)/logs/final_gds.log
+	@if grep -q 'Joining path' $(@D)/logs/final_gds.log; then \
+	  echo "error: the DEF reader joined wires that the database holds as separate segments, and would draw them short; $@ removed" >&2; \
+	  rm -f $@; exit 1; fi
 
 $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/image.py
 	$(KLAYOUT) -r flow/image.py -rd def_file=$(@D)/final.def -rd lefs="$$(cat $(@D)/final.lefs)" \

@@ -17,9 +17,18 @@
 # N ps has the LVT and RVT cells of its worst path in the top swapped to
 # their SLVT twins. The kit's three flavours of a cell share their outline
 # and pin shapes, which the session checks for each swap, so the routed
-# wires stay as they are and no routing follows; the session only writes
-# the database again. Registers, clock cells and the lanes are left alone.
-# Hold on these paths is checked at FF by sign-off and by the flat check.
+# wires stay as they are and no routing follows. Registers, clock cells and
+# the lanes are left alone. Hold on these paths is checked at FF by sign-off
+# and by the flat check.
+#
+# The session's extraction rewrites the wires of the database that it
+# times as ordered paths and drops the detailed router's patches; the
+# other sessions' wires go at the last routing anyway, but nothing is
+# routed after this one (its first run lost 13,485 M2 patches at stacked
+# M1-M3 vias, and sign-off's DRC found V1 short of its M2 enclosure at each,
+# run r35). The swaps are therefore made again on a second copy of the
+# session's starting database, read with odb alone and never extracted,
+# and that copy is written.
 
 source $::env(FLOW_DIR)/session_load.tcl
 if {![regexp {^lane_input_vt([0-9]+)$} $repairs -> margin]} {
@@ -121,6 +130,18 @@ dict for {name slack} $short {
 
 # The wires are unchanged, so the extraction read at loading stands.
 read_spef $spef
+
+# The same swaps on an unextracted copy of the starting database
+set copy_db [odb::dbDatabase_create]
+odb::read_db $copy_db $out_dir/$::env(FROM).odb
+set copy_block [[$copy_db getChip] getBlock]
+dict for {cell change} $swapped {
+  set inst   [$copy_block findInst $cell]
+  set master [$copy_db findMaster [lindex $change end]]
+  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+    error "lane_input_vt.tcl: $cell could not take [lindex $change end] in the unextracted copy"
+  }
+}
 dict for {name slack} $short {
   puts [format "  %s: setup %.2f ps -> %.2f ps" $name $slack [pin_setup [get_pins $name]]]
 }
@@ -134,4 +155,10 @@ puts [format "LANE INPUT VT %s %s: %d lane inputs under %s ps, %d cells swapped"
   $mode $corner [dict size $short] $margin [dict size $swapped]]
 report_worst_slack -max
 report_worst_slack -min
-save_checkpoint $::env(TO).odb
+set to_odb $out_dir/$::env(TO).odb
+file delete -force $to_odb
+odb::write_db $copy_db $to_odb
+if {![file exists $to_odb] || [file size $to_odb] == 0} {
+  error "lane_input_vt.tcl: $to_odb not written"
+}
+puts "LANE INPUT VT: [dict size $swapped] swaps written on the unextracted copy, $to_odb"
