@@ -18,16 +18,16 @@ dvse_lane,wire_length_um,97894.4
 dvse_top,bench_freerun_rows_per_1000_pin_cycles,1000
 dvse_top,bench_literal_only_rows_per_1000_cycles,250
 dvse_top,bench_lockstep_rows_per_1000_cycles,1000
-dvse_top,cell_area_um2,4467.84
+dvse_top,cell_area_um2,4514.97
 dvse_top,core_area_um2,126959
 dvse_top,die_area_um2,130254
 dvse_top,excepted_endpoints,1034
 dvse_top,exceptions,65
-dvse_top,hold_slack_ns,0.007627
+dvse_top,hold_slack_ns,0.004969
 dvse_top,max_delays_ns,10.8889
 dvse_top,period_ns,0.8889
-dvse_top,power_mw,180.71
-dvse_top,setup_slack_ns,0.003167
+dvse_top,power_mw,181.046
+dvse_top,setup_slack_ns,0.011235
 dvse_top,synth_cells,15696
 dvse_top,timed_endpoints,52994
-dvse_top,wire_length_um,563461
+dvse_top,wire_length_um,565878
