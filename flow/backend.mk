@@ -186,12 +186,18 @@ TOP_ECO_ROUND_4  := lockstep:slow:setup freerun:slow:setup \
 # and nothing is routed again (flow/lane_input_vt.tcl): in a flat reading
 # of run r34 with the five buffers of the vec_rst path swapped, that path
 # rose from -3.4 to +28.2 ps at SS and no hold at FF changed.
-TOP_ECO_ROUND_5  := lockstep:slow:lane_input_vt15 freerun:slow:lane_input_vt15
+# Run r35's finished top met flat timing but for core_clk insertion: six
+# CSR registers behind one long leaf branch of the clock repair read 612.2
+# ps at SS against 600, every other sink 598.0 ps or less. The round's last
+# session gives the LVT and RVT buffers of the clock paths of the sinks over
+# 590 ps, where they clock at most 32 sinks, their SLVT twins, again with
+# no wire changed (flow/insertion_vt.tcl).
+TOP_ECO_ROUND_5  := lockstep:slow:lane_input_vt15 freerun:slow:lane_input_vt15 lockstep:slow:insertion_vt590
 TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2) $(TOP_ECO_ROUND_3) \
                     $(TOP_ECO_ROUND_4) $(TOP_ECO_ROUND_5)
 $(BUILD)/dvse_top/.eco.hash $(BUILD)/dvse_top/6_eco.odb: private ECO_SESSIONS := $(TOP_ECO_SESSIONS)
 $(BUILD)/dvse_top/.eco.hash: flow/pin_hold.tcl flow/sram_clock.tcl flow/hold_trim.tcl flow/clock_slew.tcl \
-  flow/lane_input_vt.tcl flow/session_load.tcl
+  flow/lane_input_vt.tcl flow/insertion_vt.tcl flow/session_load.tcl
 
 # The incremental global route saves the guides it loaded again, so the
 # copies double with each session; every level's sessions remove them
@@ -210,14 +216,15 @@ ECO_SDC_ORDER := after
 # the session list, the content of the database it starts from, its number,
 # repairs, thread count, guide and constraint settings) matches the one kept with its database is not
 # run again, so that a round added at the end runs alone. A pin_holdN,
-# sram_clock, hold_survey, hold_trimN, clock_slew or lane_input_vtN session
-# runs flow/pin_hold.tcl, flow/sram_clock.tcl, flow/hold_trim.tcl,
-# flow/clock_slew.tcl or flow/lane_input_vt.tcl instead of flow/eco.tcl,
+# sram_clock, hold_survey, hold_trimN, clock_slew, lane_input_vtN or
+# insertion_vtN session runs flow/pin_hold.tcl, flow/sram_clock.tcl,
+# flow/hold_trim.tcl, flow/clock_slew.tcl, flow/lane_input_vt.tcl or
+# flow/insertion_vt.tcl instead of flow/eco.tcl,
 # and those scripts' content
 # is in their own sessions' keys rather than in every session's.
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
 	base=$$(grep -v -e ' $(@D)/6_route.odb$$' -e ' flow/pin_hold.tcl$$' -e ' flow/sram_clock.tcl$$' \
-	  -e ' flow/hold_trim.tcl$$' -e ' flow/clock_slew.tcl$$' -e ' flow/lane_input_vt.tcl$$' \
+	  -e ' flow/hold_trim.tcl$$' -e ' flow/clock_slew.tcl$$' -e ' flow/lane_input_vt.tcl$$' -e ' flow/insertion_vt.tcl$$' \
 	  -e ' flow/session_load.tcl$$' -e '^threads' $<); \
 	from=6_route; index=0; for session in $(ECO_SESSIONS); do \
 	  index=$$((index + 1)); \
@@ -226,7 +233,7 @@ $(BUILD)/%/6_eco.odb: $(BUILD)/%/.eco.hash
 	  script=flow/eco.tcl; own=; \
 	  case $$repairs in pin_hold*) script=flow/pin_hold.tcl;; sram_clock) script=flow/sram_clock.tcl;; \
 	    hold_survey|hold_trim*) script=flow/hold_trim.tcl;; clock_slew) script=flow/clock_slew.tcl;; \
-	    lane_input_vt*) script=flow/lane_input_vt.tcl;; esac; \
+	    lane_input_vt*) script=flow/lane_input_vt.tcl;; insertion_vt*) script=flow/insertion_vt.tcl;; esac; \
 	  [ $$script = flow/eco.tcl ] || \
 	    own="script $$(cat $$script flow/session_load.tcl | sha256sum | cut -d ' ' -f 1)"; \
 	  key=$$(printf '%s\nfrom %s\nsession %s %s threads %s guide copies %s constraints %s\n%s' "$$base" \
