@@ -190,7 +190,8 @@ TOP_ECO_ROUND_4  := lockstep:slow:setup freerun:slow:setup \
 # CSR registers behind one long leaf branch of the clock repair read 612.2
 # ps at SS against 600, every other sink 598.0 ps or less. The round's last
 # session gives the LVT and RVT buffers of the clock paths of the sinks over
-# 590 ps, where they clock at most 32 sinks, their SLVT twins, again with
+# 590 ps, where they clock at most 32 sinks, their SLVT twins, one at a time
+# from the sink back until it reads 590 ps or less, again with
 # no wire changed (flow/insertion_vt.tcl).
 TOP_ECO_ROUND_5  := lockstep:slow:lane_input_vt15 freerun:slow:lane_input_vt15 lockstep:slow:insertion_vt590
 TOP_ECO_SESSIONS := $(TOP_ECO_ROUND_0) $(TOP_ECO_ROUND_1) $(TOP_ECO_ROUND_2) $(TOP_ECO_ROUND_3) \

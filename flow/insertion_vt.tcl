@@ -16,15 +16,16 @@
 #
 # Here every top register or SRAM clock pin whose late arrival at the
 # session's corner exceeds N ps is followed back through the buffers of
-# its clock path, and each LVT or RVT buffer among them that clocks at most
-# 32 sinks takes its SLVT twin, which shares its outline and pins. The
-# other sinks under such a buffer arrive a few picoseconds earlier too; the
-# larger branches keep their masters. In a flat reading of r35 the two
-# buffers of the six registers' own branch, swapped so, took them from
-# 612.2 to 598.8 ps at SS, and the hold from them at FF from +15.7 to
-# +12.2 ps, with no other figure of the flat check moved. As in
-# flow/lane_input_vt.tcl, the swaps are made again on an unextracted copy
-# of the session's starting database, and that copy is written.
+# its clock path, and the LVT and RVT buffers among them that clock at
+# most 32 sinks take their SLVT twins, which share their outline and pins,
+# one at a time from the pin back, until the pin reads N ps or less. The
+# other sinks under such a buffer arrive a little earlier too; the larger
+# branches keep their masters. In a flat reading of r35, the two buffers of
+# the six registers' own branch swapped so took them from 612.2 to 598.8
+# ps at SS and the hold from them at FF from +15.7 to +12.2 ps, with no
+# other figure of the flat check moved. As in flow/lane_input_vt.tcl, the
+# swaps are made again on an unextracted copy of the session's starting
+# database, and that copy is written.
 
 source $::env(FLOW_DIR)/session_load.tcl
 if {![regexp {^insertion_vt([0-9]+)$} $repairs -> limit]} {
@@ -77,11 +78,16 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "INSERTION VT $mode $corner: [dict size $over] clock pins over $limit ps"
 
-# The buffers of each such pin's clock path, back to the first cell that is
-# not a buffer
-set path_cells {}
-dict for {name arrival} $over {
-  set pin [get_pins $name]
+# Each such pin, latest first, is followed back through the buffers of its
+# clock path, and the LVT and RVT buffers that clock at most cone_limit
+# sinks take their SLVT twins one at a time, nearest the pin first, until
+# the pin's late arrival is N ps or less. A pin whose path has no such
+# buffer left stays as it is.
+set db      [ord::get_db]
+set swapped {}
+set kept    {}
+proc path_buffers {pin} {
+  set cells {}
   while {1} {
     set net    [get_nets -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -92,39 +98,44 @@ dict for {name arrival} $over {
     if {![regexp {^BUF} [get_property $cell ref_name]]} {
       break
     }
-    dict set path_cells [get_full_name $cell] 1
+    lappend cells [get_full_name $cell]
     set pin [get_pins [get_full_name $cell]/A]
   }
+  return $cells
 }
-
-# Buffers of those paths with at most cone_limit sinks
-set db      [ord::get_db]
-set swapped {}
-set kept    {}
-foreach cell_name [dict keys $path_cells] {
-  set sinks  [cone_sinks $cell_name]
-  set inst   [[ord::get_db_block] findInst $cell_name]
-  set master [$inst getMaster]
-  set master_name [$master getName]
-  if {$sinks > $cone_limit} {
-    dict lappend kept $cell_name "$master_name: clocks $sinks sinks"
-    continue
+foreach {name arrival} [lsort -stride 2 -index 1 -real -decreasing $over] {
+  set pin [get_pins $name]
+  foreach cell_name [path_buffers $pin] {
+    if {[late_arrival $pin] <= $limit} {
+      break
+    }
+    if {[dict exists $swapped $cell_name] || [dict exists $kept $cell_name]} {
+      continue
+    }
+    set inst   [[ord::get_db_block] findInst $cell_name]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master_name -> base flavour]} {
+      continue
+    }
+    set sinks [cone_sinks $cell_name]
+    if {$sinks > $cone_limit} {
+      dict lappend kept $cell_name "$master_name: clocks $sinks sinks"
+      continue
+    }
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL" || [master_shape $master] ne [master_shape $twin]} {
+      dict lappend kept $cell_name "$master_name: no SLVT twin of the same outline and pins"
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster $twin]} {
+      error "insertion_vt.tcl: swapMaster failed on $cell_name"
+    }
+    $inst setDoNotTouch $held
+    dict set swapped $cell_name "$master_name -> [$twin getName], $sinks sinks"
   }
-  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master_name -> base flavour]} {
-    continue
-  }
-  set twin [$db findMaster ${base}_ASAP7_75t_SL]
-  if {$twin eq "NULL" || [master_shape $master] ne [master_shape $twin]} {
-    dict lappend kept $cell_name "$master_name: no SLVT twin of the same outline and pins"
-    continue
-  }
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  if {![$inst swapMaster $twin]} {
-    error "insertion_vt.tcl: swapMaster failed on $cell_name"
-  }
-  $inst setDoNotTouch $held
-  dict set swapped $cell_name "$master_name -> [$twin getName], $sinks sinks"
 }
 
 # The wires are unchanged, so the extraction read at loading stands.
