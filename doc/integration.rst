@@ -214,8 +214,10 @@ lane_clk   ``u_clock_mux.u_output_gate/Y`` in each lane     lane registers, dire
 ----------------------
 
 The insertion delay and skew of each clock, counted from its clock port
-across both levels, are given below for run r33, the signed-off top, with
-the lane of r26 (``scripts/flat_check.sh clocks`` on the routed netlists
+across both levels, are given below for run r33, with the lane of r26
+(release 1.0's top, r36, reads core_clk insertion 592.2 ps at SS and
+spreads of 67.6 ps for core_clk, 53.9 ps for pin_clk and 77.2 ps for
+scan_clk at SS; ``runs/r36_insertion_vt_release.rst``) (``scripts/flat_check.sh clocks`` on the routed netlists
 and extractions of both levels, each net across a lane boundary with both
 sides of its wire; ``runs/excerpts/r33_flat_clocks.txt``). Earliest and
 latest are the early and late arrivals with 5% OCV at any register or SRAM
@@ -301,12 +303,22 @@ blocks nor clock-gated branches well.
    ``u_apb_test_clock_mux`` bring the APB registers' scan_clk arrival to
    the lanes' (repair ``scan_clock``), which only shift sees.
 
-The routed repair runs in two rounds, each of hold sessions in the modes
-and corners with 15 ps of margin, a setup session at SS and a detailed
-routing of the whole top (``TOP_ECO_SESSIONS`` in ``flow/backend.mk``). The
+The routed repair runs in rounds (``TOP_ECO_SESSIONS`` in
+``flow/backend.mk``). The first two each balance the leaves again, repair
+hold in the modes and corners with 15 ps of margin and setup at SS, and
+route the whole top in detail; the second also delays the SRAM clock pins
+into the window. The third buffers register pins left short of hold,
+takes off hold buffers that setup-short paths carry beyond the margin and
+gives slow clock pins a leaf buffer of their own; the fourth repairs setup
+on the third's routed wires; each of these ends with a detailed routing of
+the whole top. The fifth comes after the last routing and routes nothing:
+the LVT and RVT cells of each top path into a lane input that the top
+reads under 15 ps of setup take their SLVT twins, which share their
+outline and pins, since the lane's timing view understates those inputs'
+setup checks by some 7.5 ps against flat timing (runs r34 and r35). The
 lane itself delays its core_clk registers to the registers behind its mux
-and stall gate, and the routed lane takes 302 ps at SS from its core_clk
-pin to its mean register arrival (run r09).
+and stall gate, and the routed lane takes 247.8 ps at SS from its core_clk
+pin to its registers (run r26).
 
 4.4 Lane Clock Mux in Shift
 ---------------------------
@@ -801,37 +813,37 @@ the early check of each level at each landing, on the placed lane
 (``build/dvse_lane/4_place.odb``) and on the synthesized top
 (``build/dvse_top/1_synth.v``).
 
-The lane gives SIGNOFF PASS in run r09 (again in r20) and the top in run
-r21. The committed views are those of r09 and r21, and each sign-off run
-compares them with its fresh hand-off.
+Release 1.0 (``doc/release-1.0.rst``) gives SIGNOFF PASS with ``signoff run
+--release`` at both levels: the lane of run r34 (its layout is r26's,
+recorded in r27) and the top of run r36 (within the record of r35). The
+committed views are those of r34 and r36, and each sign-off run compares
+them with its fresh hand-off.
 
 14. Limitations and Open Items
 ==============================
 
-Both levels have passed the sign-off command (lane r26, recorded in r27;
-top r33, recorded), and every clock target is met across both levels, but
-flat setup across both levels misses, so the block is not yet complete
-against the specification. The known limitations and open items are listed
-below, each with its best figure.
+Both levels pass the sign-off command's release bars (lane r34, top r36),
+every clock target is met across both levels, and flat timing across both
+levels meets every mode and corner. The known limitations and open items
+are listed below, each with its best figure.
 
 ==================================  ==========================================================
 Item                                Status
 ==================================  ==========================================================
-flat setup, SS                      -38.4 ps in lockstep on the ``lane_rst`` broadcast into
-                                    lane 0 and -18.2 ps in both functional modes on
-                                    ``datapath_reset`` into lane 0 (r33). The lane's timing
-                                    views hold its input checks without the lane's 5%
-                                    derates, which ``write_timing_model`` sets aside; the
-                                    views with each check's derate share (branch
-                                    ``lanetree``, ``flow/view_derate.tcl``) and the top built
-                                    on them (r34) are not yet signed off
-flat hold                           met in every mode and corner, +4.6 ps at FF (r33), with
-                                    the paths into the lane mux legs' first stages not timed
-                                    for hold in shift (section 4.4)
-timing margins                      the top passed with setup +3.2 ps at SS and hold +7.6 ps
-                                    at FF (r33), the lane with +10.8 and +4.4 ps (r26). The
-                                    routed repair's extraction equals sign-off's on the
-                                    worst endpoints.
+lane input checks in the views      the lane's timing views carry its 5% derates in their
+                                    input checks, but hold each check at one input slew; at
+                                    the lane's real input slew its own register reads some
+                                    4 ps more setup, and the capture clock at the lane pin
+                                    some 3.5 ps more (r34). The top's last repair round
+                                    covers the difference on every lane input it reads under
+                                    15 ps; timed with the views rather than flat, lane-input
+                                    setup reads some 7.5 ps optimistic
+timing margins                      flat setup +5.8 ps at SS and flat hold +4.8 ps at
+                                    FF (r36); the top alone +11.3 ps and +5.0 ps, the lane
+                                    alone +10.8 and +4.4 ps (r26); core_clk insertion 592.2 ps
+                                    against 600 ps
+flat hold in shift                  met with the paths into the lane mux legs' first stages
+                                    not timed for hold in shift (section 4.4)
 lane input slew                     80 ps limit on every data input in the lane's timing
                                     views, checked at the top's sign-off (r26 onward)
 SRAM model                          abstract and typical-only Liberty, so SRAM paths and the
@@ -839,15 +851,15 @@ SRAM model                          abstract and typical-only Liberty, so SRAM p
 test clock muxes                    no glitch protection, ``scan_mode`` changes only with
                                     all clocks stopped (section 7.1)
 surviving mutants                   five survive the benches at the two levels (lane 7 and
-                                    13, top 18, 100 and 103), each argued in Dahlonega-VSE
-                                    Specification, section 15, to change no output
+                                    13, top 18, 100 and 103); three are proved equivalent
+                                    (``scripts/mutant_proofs.sh``), lane 7 and top 18 are
+                                    argued in Dahlonega-VSE Specification, section 15
 four blocks in step                 the lanes of one block stop and restart on one edge, but
                                     nothing in the block aligns the four blocks (section 10)
-rebuilt views                       compared by each level's whole sign-off run (lane r27,
-                                    top r33)
+clean rebuild                       both levels were built from an empty build folder (r34),
+                                    but ``make signoff`` has not run from a clean checkout to
+                                    its end as one job (about 8 hours on the build machine)
 ==================================  ==========================================================
 
-The flat timing item stands in ``signoff/pending`` under the project's own
-check (``scripts/flat_check.sh timing``). The clock item left the list with
-r33, the first signed-off top whose clock figures meet the limits
-(section 4.2).
+``signoff/pending`` is empty: the flat timing item left it with r35, and the
+clock item with r33.

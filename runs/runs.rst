@@ -45,6 +45,9 @@ r32    top        timing groups   -1.8      -1.8       +7.1    0         0      
 r33    top        sign-off        +3.2      0          +7.6    0         0      4,468      fourth round; SIGNOFF PASS, clocks met
 r34    lane       sign-off        +10.8     0          +4.4    0         0      2,939      empty build folder, derated views; r27 matched
 r34    top        routed          -3.4      -3.4       +16.6   0         -      -          flat at SS on vec_rst into lane 0; lane_rst met
+r35    top        sign-off        +11.2     0          +5.0    0         0      4,515      SLVT twins into lane 0; PASS, recorded; flat met
+r34    lane       release         +10.8     0          +4.4    0         0      2,939      --release at c3d75f4; SIGNOFF PASS, r27 matched
+r36    top        release         +11.3     0          +5.0    0         0      4,515      clock SLVT twins: insertion met; release PASS
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed signed-off layouts and built none: r16 to r18 those

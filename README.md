@@ -20,46 +20,41 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-Both levels are signed off by the sign-off command on `main`, and every
-clock target of the specification is met across both levels; the block is
-not yet complete against the specification, because flat setup across both
-levels misses at SS on paths into lane 0 (open items below). The figures
-of this section come from the layouts of commit 94ce02b (flow of commit
-5d1edb3).
+Release 1.0. Both levels give SIGNOFF PASS with `signoff run --release` at
+commit c3d75f4, every clock target of the specification is met across
+both levels, and flat timing across both levels meets every mode and
+corner. The figures of this section come from the layouts built at that
+commit's flow: the lane of run r34 and the top of run r36. What stays open
+is listed at the end of this section; the release notes are
+`doc/release-1.0.rst`.
 
-* The lane (`dvse_lane`): SIGNOFF PASS in run r26 and recorded with
+* The lane (`dvse_lane`): SIGNOFF PASS in run r26, recorded with
   `--record` in run r27, with setup +10.8 ps and hold +4.4 ps at the worst
   corners, DRC and LVS clean, 0.24% IR drop and 247.8 ps from its core_clk
-  pin to its registers at SS. Rebuilt from a clean checkout it came out
-  byte for byte the same (r27).
-* The top (`dvse_top`): SIGNOFF PASS in run r33, recorded with `--record`
-  (31 checks passed), with setup +3.2 ps at SS and hold +7.6 ps at FF at
-  the worst, DRC and LVS clean, 0.86% IR drop, and the hand-off views in
-  `views/dvse_top` its own. r33 is the top of runs r29 to r32 (clock gates
-  moved to their registers before the tree, SRAM clock pins delayed into
-  the window, a third repair round that trims surplus hold buffers and
-  copies slow clock leaves) with a fourth repair round that repairs setup
-  on the third round's routed wires.
-* Across both levels (r33 with the lane of r26, `scripts/flat_check.sh
-  clocks`): core_clk insertion 587.6 ps at SS (limit 600), spread 88.8 ps
-  at SS and 64.0 ps at FF (limit 100), scan_clk in shift alike, pin_clk
-  37.6 ps and apb_clk 2.7 ps. Flat hold passes in every mode and corner
-  (+4.6 ps at FF). Flat setup misses at SS by 38.4 ps on the `lane_rst`
-  broadcast into lane 0 and by 18.2 ps on `datapath_reset` into lane 0,
-  which the top's own reading passes.
-* Branch `lanetree` carries the cause's fix: the lane's timing views now
-  hold its input checks with the lane's 5% derates (`flow/view_derate.tcl`;
-  `write_timing_model` sets the derates aside), which tightens the check
-  of `lane_rst` by 30.5 ps at SS. Run r34 builds both levels on that
-  branch from an empty build folder: its lane came out as r26's (hand-off
-  views byte for byte the same but for the derated checks) and passes
-  sign-off with every figure of r27's record matched. Its top, built at
-  14 threads, meets flat setup on `lane_rst` and misses by 3.4 ps at SS on
-  `vec_rst` into lane 0 (r33: 18.2 ps), a residual of some 7.5 ps between
-  the view-based and the flat reading that the fourth round's 10 ps setup
-  margin does not cover. Branch `lanemargin`, which repairs that round to
-  20 ps, reads -7.0 ps on the same path after its last routing. Neither
-  is signed off.
+  pin to its registers at SS. Run r34 rebuilt it from an empty build folder
+  on another machine with its timing views carrying the lane's 5% derates
+  in their input checks (`flow/view_derate.tcl`, since `write_timing_model`
+  sets the derates aside): the layout and every hand-off view came out as
+  r26's but for those checks. `signoff run --release` passes on it, with
+  every figure of r27's record matched (18 of 18).
+* The top (`dvse_top`): run r35, recorded with `--record` (SIGNOFF PASS,
+  31 checks), is r34's top (built at 14 threads on the derated lane views,
+  four repair rounds on the routed top) with a fifth round after its last
+  routing that routes nothing: the LVT and RVT cells of each top path into
+  a lane input that the top reads under 15 ps take their SLVT twins, which
+  share their outline and pins (`flow/lane_input_vt.tcl`: 13 cells on two
+  paths into lane 0). Run r36 adds the round's last session, which does
+  the same for the clock buffers of the sinks over 590 ps of core_clk
+  insertion (`flow/insertion_vt.tcl`: 4 buffers). r36 gives SIGNOFF PASS
+  with `--release` (32 checks passed, record 18 of 18), within the record of r35, with setup
+  +11.3 ps at SS and hold +5.0 ps at FF at the worst, DRC and LVS
+  clean, 0.75% (VDD) and 0.95% (VSS) IR drop, and the hand-off views in `views/dvse_top` its
+  own.
+* Across both levels (r36 with the lane of r34, `scripts/flat_check.sh` on r36's own extraction):
+  flat setup +5.8 ps at SS and flat hold +4.8 ps at FF, in every
+  mode; core_clk insertion 592.2 ps at SS (limit 600), spread 67.6 ps at
+  SS and 70.0 ps at FF (limit 100), scan_clk in shift 77.2 ps, pin_clk
+  53.9 ps and apb_clk 10.1 ps.
 
 The figures below come from the runs named. The runs are recorded in
 `runs/` and listed in `runs/runs.rst`; the sign-off summaries are in
@@ -85,29 +80,29 @@ run that gave it.
 | Lane starting utilization, aspect | 58%, 3:1 | 58.3%, 3.005:1 (40.608 x 122.040 um) | r02 |
 | Top starting utilization, aspect | 52%, 2:1 | 53.1% at placement, 2.02:1 (513.216 x 253.800 um) | r11 |
 | Channels between lanes | 12 um or less | 11.2 um | r03 |
-| Lane sign-off | SIGNOFF PASS | PASS, recorded | r26, r27 (first in r09) |
+| Lane sign-off | SIGNOFF PASS | PASS with `--release`, record of r27 matched (18 of 18) | r34 (first in r09, recorded in r27) |
 | Lane setup / hold, worst mode and corner | 0 ps | +10.8 / +4.4 ps (r09: +1.5 / +4.7 ps) | r26 |
 | Lane clock latency, SS | informative | 247.8 ps (r09: 312 ps) | r26 |
 | Lane DRC and LVS | clean | clean | r09 to r26 |
 | Lane static IR drop | 1% | 0.24% (r09: 0.26%) | r26 |
-| Top sign-off | SIGNOFF PASS | PASS, 31 checks, recorded (r30: slack and clock slew failed) | r33 (first in r08) |
-| Top setup, lockstep SS | 0 ps | +3.2 ps (r21: +9.3 ps on the lane of r09) | r33 |
-| Top hold, lockstep FF / TT | 0 ps | +7.6 / +20.8 ps (r21: +6.4 / +14.7 ps) | r33 |
-| Top hold, shift FF | 0 ps | +7.6 ps (r21: +6.4 ps) | r33 |
-| Top slew, SS | 320 ps | met (r19: 342 ps on 2 pins) | r21 to r33 |
-| Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 to r33 |
-| Top clock slew, TT | 60 ps | 47.7 ps (r30: 80.3 ps on 5 pins) | r33 |
-| core_clk insertion across both levels, SS / FF | 600 ps | 587.6 / 352.2 ps (r21: 621.0 ps; r15: 641.3 ps) | r33, `scripts/flat_check.sh clocks` |
-| core_clk skew across both levels, SS / FF | 100 ps | 88.8 / 64.0 ps (r21: 104.9 / 72.8 ps; r29: 114.7 / 67.7 ps) | r33, `scripts/flat_check.sh clocks` |
-| scan_clk skew across both levels, shift SS / FF | 100 ps | 88.8 / 64.0 ps (r21: 104.9 / 72.8 ps; r15: 368.6 / 212.0 ps) | r33, `scripts/flat_check.sh clocks` |
-| pin_clk skew across both levels, freerun SS / FF | 100 ps | 37.6 / 23.4 ps (r21: 42.7 / 27.1 ps) | r33, `scripts/flat_check.sh clocks` |
-| apb_clk skew, SS / FF | 100 ps | 2.7 / 3.3 ps (r21: 14.0 / 6.1 ps) | r33, `scripts/flat_check.sh clocks` |
-| Flat setup across both levels, SS, lockstep / freerun | 0 ps | -38.4 ps (`lane_rst` into lane 0) / -18.2 ps (`datapath_reset` into lane 0); r21: -60.1 / -2.8 ps; r32: -32.2 / -27.8 ps | r33, `scripts/flat_check.sh timing` |
-| Flat hold across both levels, every mode, FF | 0 ps | +4.6 ps, shift with the lane mux legs' first stages excepted by proof (`scripts/mux_scan_proof.sh`; r32 without it: shift -22.1 ps) | r33, `scripts/flat_check.sh timing` |
+| Top sign-off | SIGNOFF PASS | PASS with `--release`, 32 checks passed, record 18 of 18, within r35's record (r35: PASS, 31 checks, recorded; r33: PASS) | r36 (first in r08) |
+| Top setup, lockstep SS | 0 ps | +11.3 ps (r33: +3.2 ps) | r36 |
+| Top hold, lockstep FF / TT | 0 ps | +5.0 ps / +19.4 ps (r33: +7.6 / +20.8 ps) | r36 |
+| Top hold, shift FF | 0 ps | +5.0 ps (r33: +7.6 ps) | r36 |
+| Top slew, SS | 320 ps | met (r19: 342 ps on 2 pins) | r21 to r36 |
+| Top port-register spread, every corner | 44.4 ps | met (r12: 93.1 ps at SS) | r13 to r36 |
+| Top clock slew, TT | 60 ps | 48.6 ps (r30: 80.3 ps on 5 pins) | r36 |
+| core_clk insertion across both levels, SS / FF | 600 ps | 592.2 ps / 376.6 ps (r35: 612.2 ps; r33: 587.6 ps; r15: 641.3 ps) | r36, `scripts/flat_check.sh clocks` |
+| core_clk skew across both levels, SS / FF | 100 ps | 67.6 ps / 70.0 ps (r33: 88.8 / 64.0 ps; r29: 114.7 / 67.7 ps) | r36, `scripts/flat_check.sh clocks` |
+| scan_clk skew across both levels, shift SS / FF | 100 ps | 77.2 ps / 76.1 ps (r33: 88.8 / 64.0 ps; r15: 368.6 / 212.0 ps) | r36, `scripts/flat_check.sh clocks` |
+| pin_clk skew across both levels, freerun SS / FF | 100 ps | 53.9 ps / 38.7 ps (r33: 37.6 / 23.4 ps) | r36, `scripts/flat_check.sh clocks` |
+| apb_clk skew, SS / FF | 100 ps | 10.1 ps / 9.7 ps (r33: 2.7 / 3.3 ps) | r36, `scripts/flat_check.sh clocks` |
+| Flat setup across both levels, SS, lockstep / freerun | 0 ps | +5.8 ps / +5.8 ps; r34: -3.4 ps (`vec_rst` into lane 0); r33: -38.4 / -18.2 ps | r36, `scripts/flat_check.sh timing` |
+| Flat hold across both levels, every mode, FF | 0 ps | +4.8 ps, shift with the lane mux legs' first stages excepted by proof (`scripts/mux_scan_proof.sh`; r32 without it: shift -22.1 ps) | r36, `scripts/flat_check.sh timing` |
 | Routed repair's extraction against sign-off's, worst 100 endpoints | informative | 0.00 ps on every endpoint, both levels, SS and FF | r15 and r09 layouts, `scripts/eco_correlation.tcl` |
-| Top DRC, LVS | clean | clean | r11 to r33 |
-| Top static IR drop | 2% | 0.86% (r21: 0.97%) | r33 |
-| Top power, workload | informative | 180.7 mW | r15, r21, r33 |
+| Top DRC, LVS | clean | clean | r11 to r36 |
+| Top static IR drop | 2% | 0.75% (VDD) and 0.95% (VSS) (r33: 0.86%) | r36 |
+| Top power, workload | informative | 181.1 mW (r33: 180.7 mW) | r36 |
 | Static drop per rail at 0.63 V and 4 mW per SRAM, lane + top (estimate) | 1% + 2% = 3% | VDD 0.30% + 1.04% = 1.34%, VSS 0.27% + 1.03% = 1.30% (r17: 1.52%, 1.25%) | r33, `scripts/layout_analyses.sh` |
 | Power by level, workload | informative | 180.5 mW: lanes 6.44 mW each, top cells 7.32 mW, SRAMs 121.68 mW (Liberty and 4 mW each) | r33, `scripts/power_split.tcl` |
 | Power by domain, workload | informative | r17: lane_clk 48.61, core_clk 9.76 and SRAMs 121.68, pin_clk 0.15, apb_clk 0.02 mW | r17 |
@@ -123,42 +118,41 @@ run that gave it.
 | Surviving mutants proved equivalent | informative | 3 of 5 (lane 13, top 100, top 103); lane 7 and top 18 argued only | `scripts/mutant_proofs.sh` |
 | Project faults caught, lane / top | every fault | 2 of 2 / 4 of 4 | `signoff run --only faults` |
 
+Rows that name r33 come from the top signed off before this release and
+were not yet repeated on r36: the gate-level clocking, the scan flush with
+SDF, the drop maps per rail, the power split and the hold buffer counts.
+r36 differs from r33 in its whole routed layout, so those figures stand for
+r33 only.
+
 The open items are these:
 
-* Flat setup across both levels misses at SS on r33 with the lane of r26:
-  -38.4 ps in lockstep on the `lane_rst` broadcast from
-  `u_stall_ctrl.lane_reset_hold` into lane 0, and -18.2 ps in lockstep and
-  freerun on `datapath_reset` into lane 0's fail record (every miss ends
-  in lane 0, the lane farthest from the south centre). The top's own
-  reading passes them (+3.2 ps on `lane_rst`), because the lane's timing
-  views hold its input checks without the lane's 5% derates:
-  `write_timing_model` sets the derates aside while it times the block,
-  and the parent's derates reach only the view's delay arcs. Branch
-  `lanetree` writes the views with each check's derate share added
-  (`flow/view_derate.tcl`: `lane_rst`'s setup check at SS from 159.0 to
-  189.5 ps, the inputs' hold checks some 18 ps tighter), and the top
-  rebuilt on them is run r34: flat setup -3.4 ps on `vec_rst` into lane 0,
-  `lane_rst` met, flat hold +16.6 ps (the finished top's own extraction). Runs r21, r29 and r32 measured
-  the gap (-60.1, -39.9 and -32.2 ps on `lane_rst`).
+* `make signoff` from a clean checkout on an empty build folder has not run
+  to its end as one job. On this machine the lane takes about 1.6 hours at
+  8 threads, the top about 5.3 hours at 14 threads and each sign-off run
+  about an hour, more than a working session. r34 built both levels from
+  an empty build folder; r35 and r36 added their repair sessions to that
+  build, and the release runs judged it.
+* Margins are thin: flat setup +5.8 ps at SS and flat hold +4.8 ps
+  at FF, the top's hold +5.0 ps at FF, and core_clk insertion 592.2 ps
+  against 600 ps.
+* The lane's timing views hold each input's setup check at one input
+  slew. Flat, at the slew that the lane's input buffers pass on, the
+  lane's register reads some 4 ps more setup, and its capture clock at
+  the lane pin another 3.5 ps (r34). The top's fifth repair round covers
+  this on every lane input that it reads under 15 ps (r35); an integrator
+  who times the top with the lane's views rather than flat reads
+  lane-input setup some 7.5 ps optimistic.
 * Flat hold in shift is met with an exception that the lane's own shift
   constraints do not carry: the paths from each lane mux leg's enable flop
   into the other leg's first stage, which in shift run from the top's two
   trunks (both derated, with no common path past the test clock muxes),
   have no hold check in the flat check, since scan_mode holds the mux on
   clock_0 for every state of its flops (`scripts/mux_scan_proof.sh`, run in
-  CI). A shift-only delay on the pin root could not clear all eight lanes
-  (r33's first tries: the trunks' mean gap differs from 11 to 22 ps by
-  lane).
-* The release (`signoff run --release`, and `make signoff` from a clean
-  checkout) waits for the flat setup above.
+  CI).
 * The lane's final views and insertion files, the pictures and the
   hand-off files follow their inputs' dates, not content stamps, so a new
   checkout over a kept build folder writes them again (some 10 minutes for
   the lane's views) although the stamped stages before them are kept.
-* Setup margin at the top is +3.2 ps at SS. The routed repair's extraction
-  and sign-off's agree (0.00 ps on the worst 100 endpoints, r15 and r09
-  layouts), and the fourth round's repair to 10 ps read +10.19 ps before
-  its last routing, which took 7 ps from `lane_rst` into lane 0.
 * Five mutants survive the benches at the two levels (lane 7 and 13, top
   18, 100 and 103), and the sign-off command's own proof does not decide
   them, so they stay survivors in its counts. `scripts/mutant_proofs.sh`
@@ -166,7 +160,8 @@ The open items are these:
   and 103; the lane ones under the reset rules that the top gives the lane,
   Dahlonega-VSE Specification, section 15), and sees each of three changed
   modules fail the same proofs. Lane 7 and top 18 rest on timing that a
-  proof without delays cannot represent, and are argued in section 15 only. The sixth (lane 11) is caught by the lane testbench
+  proof without delays cannot represent, and are argued in section 15
+  only. The sixth (lane 11) is caught by the lane testbench
   (`tb/dvse_lane_tb.sv`), which the command does not count at a release;
   there the lane stands at 27 of 30.
 
