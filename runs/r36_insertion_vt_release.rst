@@ -96,6 +96,7 @@ apb_clk spread                 10.1 ps             9.7 ps
 
 The latest core_clk sink is now a lane CSR register of lane 5 (592.2 ps);
 the spread at SS fell from 85.5 to 67.6 ps, since the six registers were
-its latest sinks. For r35 the same check on the hand-off parasitics and
-on the sign-off folders gave equal figures; the run on r36's release
-folders was started after these readings.
+its latest sinks. The same checks on the release sign-off folders of both
+levels (the sign-off command's own extraction) gave every figure above
+unchanged (``runs/excerpts/r36_flat_timing.txt``,
+``runs/excerpts/r36_flat_clocks.txt``).

@@ -50,7 +50,7 @@ is listed at the end of this section; the release notes are
   +11.3 ps at SS and hold +5.0 ps at FF at the worst, DRC and LVS
   clean, 0.75% (VDD) and 0.95% (VSS) IR drop, and the hand-off views in `views/dvse_top` its
   own.
-* Across both levels (r36 with the lane of r34, `scripts/flat_check.sh` on r36's own extraction):
+* Across both levels (r36 with the lane of r34, `scripts/flat_check.sh` on the release sign-off folders):
   flat setup +5.8 ps at SS and flat hold +4.8 ps at FF, in every
   mode; core_clk insertion 592.2 ps at SS (limit 600), spread 67.6 ps at
   SS and 70.0 ps at FF (limit 100), scan_clk in shift 77.2 ps, pin_clk
