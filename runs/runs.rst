@@ -70,4 +70,9 @@ r33    scan flush, drop per rail, power split,    every chain flushed with SDF a
        hold buffers                               1.30% VSS for both levels; 180.5 mW; 10,950 top hold buffers
                                                   (``runs/excerpts/r33_layout_analyses.txt``,
                                                   ``runs/excerpts/r33_hold_buffers.txt``)
+r36    gate-level clocking with SDF, SS and FF;   mux pulses 410 ps or more at the top, same edge within 19 ps,
+       hold buffers                               drive in 3 lane cycles, stall paths +9.1 ps setup, +209.7 ps
+                                                  hold; 11,338 top hold buffers
+                                                  (``runs/excerpts/r36_gate_clocking.txt``,
+                                                  ``runs/excerpts/r36_hold_buffers.txt``)
 =====  =========================================  ==============================================================

@@ -70,10 +70,10 @@ run that gave it.
 | Freerun throughput, rows per 1,000 pin_clk cycles | 1,000 | 1,000 | bench `test=freerun_throughput` |
 | Shortest lane_clk pulse over mux switches | 400 ps | 444 ps | `scripts/run_mux_sim.sh` |
 | All lanes stop and restart on the same edge | required | met | `scripts/run_mux_sim.sh`, every bench run |
-| Shortest lane_clk / sel_clk pulse over mux switches, routed netlists with SDF, SS / FF | 400 ps | 413 / 428 ps, sel_clk 418 / 429 ps, legs never open together (r16 on r15: 408 / 423 ps) | r33, `scripts/gate_clocking.sh` |
-| All lanes stop and restart on the same edge, routed netlists with SDF | required | met, one edge within 10 / 11 ps across the lanes at SS / FF | r33, `scripts/gate_clocking.sh` |
-| Stall decision to the eight lane clock gates, flat setup / hold, both modes | 0 ps | +18.5 / +191.0 ps (r16 on r15: +168.4 / +182.4 ps) | r33, `scripts/gate_clocking.sh` |
-| FIFO read to north pin drive | 4 lane cycles | 3, routed netlists at SS and FF | r33, `scripts/gate_clocking.sh` |
+| Shortest lane_clk / sel_clk pulse over mux switches, routed netlists with SDF, SS / FF | 400 ps | 410 / 425 ps, sel_clk 415 / 426 ps, lane muxes alone 428 / 440 ps, legs never open together (r33: 413 / 428 ps) | r36, `scripts/gate_clocking.sh` |
+| All lanes stop and restart on the same edge, routed netlists with SDF | required | met, one edge within 19 ps across the lanes at SS and FF (r33: 10 / 11 ps) | r36, `scripts/gate_clocking.sh` |
+| Stall decision to the eight lane clock gates, flat setup / hold, both modes | 0 ps | +9.1 / +209.7 ps, lane 0 at SS in lockstep the shortest setup (r33: +18.5 / +191.0 ps) | r36, `scripts/gate_clocking.sh` |
+| FIFO read to north pin drive | 4 lane cycles | 3, routed netlists at SS and FF | r36, `scripts/gate_clocking.sh` |
 | Line and branch coverage, lane / top | 90% | 100% / 100%, 99.5% / 99.3% | r09, r15 |
 | Lane cells (planned 24,000) | informative | 14,303 synthesized, 16,381 routed (r09: 16,453) | r09, r26 |
 | Top own cells (planned 17,000) | informative | 15,696 synthesized | r11 |
@@ -111,7 +111,7 @@ run that gave it.
 | Lane scan chains flushed | every chain | 5 chains, 4,757 flops | r26 netlist |
 | Scan chains, lane / top own | 1,200 flops or fewer | 5 of 606 to 1,182 / 8 of 29 to 909 flops; 4 / 14 flops left out, all clock mux or reset synchronizer flops | r33, `scripts/scan_description.py` |
 | Scan flush with SDF, SS and FF | every chain | lane 5 of 5, top 8 of 8 own at both corners | r33, `scripts/layout_analyses.sh` |
-| Top hold buffers by class | informative | 10,950: SRAM data 907, lane boundary 49, shift 6,177, other 3,817; 323 uW, 4.4% of the top's own cells (r21: 10,564) | r33, `scripts/hold_buffers.sh` |
+| Top hold buffers by class | informative | 11,338: SRAM data 953, lane boundary 329, shift 6,155, other 3,901; 333 uW, 4.3% of the top's own cells (r33: 10,950) | r36, `scripts/hold_buffers.sh` |
 | ATPG | informative | not run, no ATPG tool on the machine | r17 |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
 | Mutants caught, lane / top | 85% (control 70%) | 93.3% and 100% / 96.7% and 90% | `signoff run --only mutants` on the frozen RTL, lane testbench added |
@@ -119,10 +119,10 @@ run that gave it.
 | Project faults caught, lane / top | every fault | 2 of 2 / 4 of 4 | `signoff run --only faults` |
 
 Rows that name r33 come from the top signed off before this release and
-were not yet repeated on r36: the gate-level clocking, the scan flush with
-SDF, the drop maps per rail, the power split and the hold buffer counts.
-r36 differs from r33 in its whole routed layout, so those figures stand for
-r33 only.
+were not yet repeated on r36: the scan flush with SDF, the drop maps per
+rail and the power split (`scripts/layout_analyses.sh`). r36 differs from
+r33 in its whole routed layout, so those figures stand for r33 only. The
+gate-level clocking and the hold buffer counts were repeated on r36.
 
 The open items are these:
 
