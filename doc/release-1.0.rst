@@ -111,9 +111,9 @@ target but missed flat setup across both levels at SS (-38.4 ps on
 * Flat hold in shift is met with the lane mux legs' first stages excepted
   by proof (``scripts/mux_scan_proof.sh``; ``doc/integration.rst``,
   section 4.4).
-* The scan flush with SDF, the drop maps per rail and the power split in
-  the README come from the top of r33 (not yet repeated on r36); the
-  gate-level clocking and the hold buffer counts come from r36.
+* The analyses on the routed netlists (gate-level clocking, scan flush
+  with SDF, drop per rail, power split, hold buffers) come from r36; the
+  routed and clock tree pictures in ``doc/images/`` are still r33's.
 * Two surviving mutants (lane 7, top 18) rest on timing and are argued in
   the Dahlonega-VSE Specification, section 15, not proved.
 * The SRAMs have a typical-only, abstract model; SRAM paths, power and

@@ -75,4 +75,7 @@ r36    gate-level clocking with SDF, SS and FF;   mux pulses 410 ps or more at t
                                                   hold; 11,338 top hold buffers
                                                   (``runs/excerpts/r36_gate_clocking.txt``,
                                                   ``runs/excerpts/r36_hold_buffers.txt``)
+r36    scan flush, drop per rail, power split     every chain flushed with SDF at SS and FF; drop 1.20% VDD,
+                                                  1.44% VSS for both levels; 180.9 mW
+                                                  (``runs/excerpts/r36_layout_analyses.txt``)
 =====  =========================================  ==============================================================

@@ -103,14 +103,14 @@ run that gave it.
 | Top DRC, LVS | clean | clean | r11 to r36 |
 | Top static IR drop | 2% | 0.75% (VDD) and 0.95% (VSS) (r33: 0.86%) | r36 |
 | Top power, workload | informative | 181.1 mW (r33: 180.7 mW) | r36 |
-| Static drop per rail at 0.63 V and 4 mW per SRAM, lane + top (estimate) | 1% + 2% = 3% | VDD 0.30% + 1.04% = 1.34%, VSS 0.27% + 1.03% = 1.30% (r17: 1.52%, 1.25%) | r33, `scripts/layout_analyses.sh` |
-| Power by level, workload | informative | 180.5 mW: lanes 6.44 mW each, top cells 7.32 mW, SRAMs 121.68 mW (Liberty and 4 mW each) | r33, `scripts/power_split.tcl` |
+| Static drop per rail at 0.63 V and 4 mW per SRAM, lane + top (estimate) | 1% + 2% = 3% | VDD 0.30% + 0.90% = 1.20%, VSS 0.27% + 1.17% = 1.44% (r33: 1.34%, 1.30%) | r36, `scripts/layout_analyses.sh` |
+| Power by level, workload | informative | 180.9 mW: lanes 6.44 mW each, top cells 7.67 mW, SRAMs 121.68 mW (Liberty and 4 mW each) | r36, `scripts/power_split.tcl` |
 | Power by domain, workload | informative | r17: lane_clk 48.61, core_clk 9.76 and SRAMs 121.68, pin_clk 0.15, apb_clk 0.02 mW | r17 |
-| Clock tree share, lane / top cells / block | informative | 38.2% / 50.6% / 12.9% (23.37 mW) (r17: 39.0% / 46.0% / 13.0%) | r33, `scripts/power_split.tcl` |
-| Top scan chains flushed | every chain | 8 chains, 5,572 flops | r33 netlist |
-| Lane scan chains flushed | every chain | 5 chains, 4,757 flops | r26 netlist |
-| Scan chains, lane / top own | 1,200 flops or fewer | 5 of 606 to 1,182 / 8 of 29 to 909 flops; 4 / 14 flops left out, all clock mux or reset synchronizer flops | r33, `scripts/scan_description.py` |
-| Scan flush with SDF, SS and FF | every chain | lane 5 of 5, top 8 of 8 own at both corners | r33, `scripts/layout_analyses.sh` |
+| Clock tree share, lane / top cells / block | informative | 38.2% / 52.7% / 13.1% (23.71 mW) (r33: 38.2% / 50.6% / 12.9%) | r36, `scripts/power_split.tcl` |
+| Top scan chains flushed | every chain | 8 chains, 5,572 flops | r36 netlist |
+| Lane scan chains flushed | every chain | 5 chains, 4,757 flops | r34 netlist |
+| Scan chains, lane / top own | 1,200 flops or fewer | 5 of 606 to 1,182 / 8 of 29 to 909 flops; 4 / 14 flops left out, all clock mux or reset synchronizer flops | r36, `scripts/scan_description.py` |
+| Scan flush with SDF, SS and FF | every chain | lane 5 of 5, top 8 of 8 own at both corners | r36, `scripts/layout_analyses.sh` |
 | Top hold buffers by class | informative | 11,338: SRAM data 953, lane boundary 329, shift 6,155, other 3,901; 333 uW, 4.3% of the top's own cells (r33: 10,950) | r36, `scripts/hold_buffers.sh` |
 | ATPG | informative | not run, no ATPG tool on the machine | r17 |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
@@ -118,11 +118,11 @@ run that gave it.
 | Surviving mutants proved equivalent | informative | 3 of 5 (lane 13, top 100, top 103); lane 7 and top 18 argued only | `scripts/mutant_proofs.sh` |
 | Project faults caught, lane / top | every fault | 2 of 2 / 4 of 4 | `signoff run --only faults` |
 
-Rows that name r33 come from the top signed off before this release and
-were not yet repeated on r36: the scan flush with SDF, the drop maps per
-rail and the power split (`scripts/layout_analyses.sh`). r36 differs from
-r33 in its whole routed layout, so those figures stand for r33 only. The
-gate-level clocking and the hold buffer counts were repeated on r36.
+The gate-level clocking, the scan flush with SDF, the drop maps per rail
+(`doc/images/dvse_top_r36_ir_drop.png`, `doc/images/dvse_lane_r36_ir_drop.png`),
+the power split and the hold buffer counts were repeated on r36. The
+routed pictures without fill and the clock tree pictures are still r33's
+(`doc/images/`), and the power by domain row is r17's.
 
 The open items are these:
 
