@@ -859,6 +859,14 @@ four blocks in step                 the lanes of one block stop and restart on o
 clean rebuild                       both levels were built from an empty build folder (r34),
                                     but ``make signoff`` has not run from a clean checkout to
                                     its end as one job (about 8 hours on the build machine)
+unloaded clock buffer               in r36 one core_clk buffer of the top
+                                    (``clkbuf_2_0__f_core_root_regs_leaf_split15165``,
+                                    BUFx12, behind two BUFx2 delay buffers) drives no load:
+                                    a repair session's clock split placed a twin beside it,
+                                    and all its registers ended on the twin; the session
+                                    that moved the last of them is not traced. Its input is
+                                    timed as a load on its branch; it costs power and area,
+                                    no timing
 ==================================  ==========================================================
 
 ``signoff/pending`` is empty: the flat timing item left it with r35, and the

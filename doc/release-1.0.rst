@@ -112,8 +112,9 @@ target but missed flat setup across both levels at SS (-38.4 ps on
   by proof (``scripts/mux_scan_proof.sh``; ``doc/integration.rst``,
   section 4.4).
 * The analyses on the routed netlists (gate-level clocking, scan flush
-  with SDF, drop per rail, power split, hold buffers) come from r36; the
-  routed and clock tree pictures in ``doc/images/`` are still r33's.
+  with SDF, drop per rail, power split, hold buffers) come from r36. The
+  top's routed, clock tree and congestion pictures of r36 were drawn
+  after the release commit; they show the released layout.
 * Two surviving mutants (lane 7, top 18) rest on timing and are argued in
   the Dahlonega-VSE Specification, section 15, not proved.
 * The SRAMs have a typical-only, abstract model; SRAM paths, power and

@@ -78,4 +78,9 @@ r36    gate-level clocking with SDF, SS and FF;   mux pulses 410 ps or more at t
 r36    scan flush, drop per rail, power split     every chain flushed with SDF at SS and FF; drop 1.20% VDD,
                                                   1.44% VSS for both levels; 180.9 mW
                                                   (``runs/excerpts/r36_layout_analyses.txt``)
+r36    pictures without fill, clock trees,        top routed, core_clk, pin_clk and scan_clk trees, congestion
+       congestion map                             (no cell over 100%); one core_clk buffer drives no load
+                                                  (``runs/excerpts/r36_pictures.txt``); no other cell without
+                                                  a load but the tree builder's balancing loads
+                                                  (``runs/excerpts/r36_unloaded_cells.txt``)
 =====  =========================================  ==============================================================

@@ -103,6 +103,9 @@ def read_clock_data(path):
                 continue
             if fields[0] == "net" and len(fields) == 2:
                 nets.add(fields[1])
+            elif fields[0] == "unloaded" and len(fields) == 2:
+                # a net with a driver and no load has no wire to draw
+                continue
             elif fields[0] == "cell" and len(fields) == 3:
                 cells.add(fields[1])
             else:

@@ -156,11 +156,21 @@ if {!$sinks} { fail "the clocks $clocks reach no register in $mode" }
 
 set file [open $out_file w]
 puts $file "# clock network of $clocks in $mode, [$block getName], from $odb_file"
+# A net that only its driver touches has no wire to draw: it is named as
+# unloaded, and the picture counts it apart.
+set unloaded 0
 foreach name [lsort [dict keys $nets]] {
-  puts $file "net $name"
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    puts $file "unloaded $name"
+    puts "PICTURE DATA: clock net $name has a driver and no load"
+    incr unloaded
+  } else {
+    puts $file "net $name"
+  }
 }
 dict for {name master} $cells {
   puts $file "cell $name $master"
 }
 close $file
-puts "PICTURE DATA PASS: $clocks in $mode, [dict size $nets] nets, [dict size $cells] cells, $sinks sinks, $out_file"
+puts "PICTURE DATA PASS: $clocks in $mode, [dict size $nets] nets ($unloaded unloaded), [dict size $cells] cells, $sinks sinks, $out_file"

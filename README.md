@@ -12,7 +12,7 @@ top (`dvse_top`) that holds all 17 SRAMs. It runs in three modes on one layout:
 lockstep (lanes on core_clk), freerun (lanes on the board's pin_clk) and scan
 shift.
 
-![Routed top level without fill, run r33](doc/images/dvse_top_r33_routed.png)
+![Routed top level without fill, run r36](doc/images/dvse_top_r36_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering tests are in
@@ -105,7 +105,7 @@ run that gave it.
 | Top power, workload | informative | 181.1 mW (r33: 180.7 mW) | r36 |
 | Static drop per rail at 0.63 V and 4 mW per SRAM, lane + top (estimate) | 1% + 2% = 3% | VDD 0.30% + 0.90% = 1.20%, VSS 0.27% + 1.17% = 1.44% (r33: 1.34%, 1.30%) | r36, `scripts/layout_analyses.sh` |
 | Power by level, workload | informative | 180.9 mW: lanes 6.44 mW each, top cells 7.67 mW, SRAMs 121.68 mW (Liberty and 4 mW each) | r36, `scripts/power_split.tcl` |
-| Power by domain, workload | informative | r17: lane_clk 48.61, core_clk 9.76 and SRAMs 121.68, pin_clk 0.15, apb_clk 0.02 mW | r17 |
+| Power by domain, workload | informative | eight lanes (lane_clk) 51.51, SRAMs 121.68, core_clk top cells 7.35 (3.83 of it clock tree), sel_clk 0.16, pin_clk 0.13, apb_clk 0.02 mW (r17: lanes 48.61, core_clk 9.76 mW) | r36, `scripts/power_split.tcl` |
 | Clock tree share, lane / top cells / block | informative | 38.2% / 52.7% / 13.1% (23.71 mW) (r33: 38.2% / 50.6% / 12.9%) | r36, `scripts/power_split.tcl` |
 | Top scan chains flushed | every chain | 8 chains, 5,572 flops | r36 netlist |
 | Lane scan chains flushed | every chain | 5 chains, 4,757 flops | r34 netlist |
@@ -120,9 +120,14 @@ run that gave it.
 
 The gate-level clocking, the scan flush with SDF, the drop maps per rail
 (`doc/images/dvse_top_r36_ir_drop.png`, `doc/images/dvse_lane_r36_ir_drop.png`),
-the power split and the hold buffer counts were repeated on r36. The
-routed pictures without fill and the clock tree pictures are still r33's
-(`doc/images/`), and the power by domain row is r17's.
+the power split and the hold buffer counts were repeated on r36, and so
+were the top's pictures (`scripts/layout_pictures.sh`): routed without
+fill (`doc/images/dvse_top_r36_routed.png`), the core_clk, pin_clk and
+scan_clk trees with sel_clk behind them (`doc/images/dvse_top_r36_core_clk.png`,
+`doc/images/dvse_top_r36_pin_clk.png`, `doc/images/dvse_top_r36_scan_clk.png`)
+and the global-route congestion map (`doc/images/dvse_top_r36_congestion.png`,
+no global-routing cell over 100%). The lane's layout has not changed since
+r26, whose pictures stand (`doc/images/dvse_lane_r26_*.png`).
 
 The open items are these:
 
@@ -132,6 +137,17 @@ The open items are these:
   about an hour, more than a working session. r34 built both levels from
   an empty build folder; r35 and r36 added their repair sessions to that
   build, and the release runs judged it.
+* In r36 one core_clk buffer of the top
+  (`clkbuf_2_0__f_core_root_regs_leaf_split15165`, BUFx12, behind two
+  BUFx2 delay buffers) drives no load: a repair session's clock split
+  (`flow/eco.tcl`) placed a twin beside it, and all its registers ended
+  on the twin (which session moved the last of them is not traced). The
+  timing of every sign-off run counts its input as a load on its branch,
+  so it costs a little power and area and no timing; the top's pictures
+  found it (`runs/excerpts/r36_pictures.txt`). The other 224 cells
+  without a load are the tree builder's balancing loads (`clkload*`), as
+  are all 212 in the lane (`scripts/unloaded_cells.tcl`,
+  `runs/excerpts/r36_unloaded_cells.txt`).
 * Margins are thin: flat setup +5.8 ps at SS and flat hold +4.8 ps
   at FF, the top's hold +5.0 ps at FF, and core_clk insertion 592.2 ps
   against 600 ps.
@@ -194,5 +210,7 @@ off.
 | `scripts/mux_scan_proof.sh` | the proof that the lane clock mux passes clock_0 alone while scan_mode is high, for every state of its enable flops, and the same proof seen to fail on a changed mux |
 | `scripts/scan_shift_sim NETLIST --sdf SDF --sdf-delay max` | the scan flush with the delays of one corner (`min` at FF), from an SDF written by `scripts/write_sdf.tcl` |
 | `python3 scripts/scan_description.py NETLIST TOP OUT` | each scan chain's ports, clock, length and flop order, as a plain table |
+| `scripts/layout_pictures.sh --level L --run NAME` | the routed picture without fill, a picture of each clock tree and, at the top, the global-route congestion map (`--self-test` gives it a clock net that the layout lacks, which must fail) |
+| `UNLOADED_ODB=DB openroad -no_splash -no_init -exit scripts/unloaded_cells.tcl` | the standard cells of a database whose outputs drive no load |
 
 `build/` holds every result and is not committed.
