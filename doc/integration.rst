@@ -862,11 +862,12 @@ clean rebuild                       both levels were built from an empty build f
 unloaded clock buffer               in r36 one core_clk buffer of the top
                                     (``clkbuf_2_0__f_core_root_regs_leaf_split15165``,
                                     BUFx12, behind two BUFx2 delay buffers) drives no load:
-                                    a repair session's clock split placed a twin beside it,
-                                    and all its registers ended on the twin; the session
-                                    that moved the last of them is not traced. Its input is
+                                    the top's second repair session split its leaf, which
+                                    had one register, for clock slew; the half moved to the
+                                    new twin buffer was that one register. Its input is
                                     timed as a load on its branch; it costs power and area,
-                                    no timing
+                                    no timing. The split script still splits a one-register
+                                    leaf (a change there rebuilds the top's repair rounds)
 ==================================  ==========================================================
 
 ``signoff/pending`` is empty: the flat timing item left it with r35, and the

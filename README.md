@@ -139,9 +139,14 @@ The open items are these:
   build, and the release runs judged it.
 * In r36 one core_clk buffer of the top
   (`clkbuf_2_0__f_core_root_regs_leaf_split15165`, BUFx12, behind two
-  BUFx2 delay buffers) drives no load: a repair session's clock split
-  (`flow/eco.tcl`) placed a twin beside it, and all its registers ended
-  on the twin (which session moved the last of them is not traced). The
+  BUFx2 delay buffers) drives no load. Its leaf had one register, whose
+  clock slew passed the split limit in the top's second repair session;
+  that session's leaf split (`split_leaf` in `flow/eco.tcl`) moves the
+  second half of a leaf's registers to a twin buffer, and with one
+  register (`row_valid`, 60.1 ps against 55) that half is the whole leaf
+  (traced through the saved databases of r34's chain: one load after the
+  tree and the first session, none after the second). The script still splits a
+  one-register leaf; changing it rebuilds the top's repair rounds. The
   timing of every sign-off run counts its input as a load on its branch,
   so it costs a little power and area and no timing; the top's pictures
   found it (`runs/excerpts/r36_pictures.txt`). The other 224 cells
