@@ -132,11 +132,17 @@ r26, whose pictures stand (`doc/images/dvse_lane_r26_*.png`).
 The open items are these:
 
 * `make signoff` from a clean checkout on an empty build folder has not run
-  to its end as one job. On this machine the lane takes about 1.6 hours at
+  to its end. On this machine the lane takes about 1.6 hours at
   8 threads, the top about 5.3 hours at 14 threads and each sign-off run
   about an hour, more than a working session. r34 built both levels from
   an empty build folder; r35 and r36 added their repair sessions to that
-  build, and the release runs judged it.
+  build, and the release runs judged it. r37 (`runs/r37_clean_checkout_rebuild.rst`)
+  runs `make signoff SIGNOFF_ARGS=--release` in a fresh clone of the
+  release's flow on an empty build folder, resumed across sessions by the
+  content stamps: so far the RTL steps passed and the lane's stages from
+  synthesis to the fifth routed repair session came out bit for bit as
+  r34's; the rest of the lane, the top and both sign-off runs are still
+  to run.
 * In r36 one core_clk buffer of the top
   (`clkbuf_2_0__f_core_root_regs_leaf_split15165`, BUFx12, behind two
   BUFx2 delay buffers) drives no load. Its leaf had one register, whose
