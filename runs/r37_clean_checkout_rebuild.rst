@@ -42,12 +42,22 @@ stamps keep every finished stage. This record holds the first part.
 
   Times from an empty folder: placement saved at 14:36, detailed routing
   14:47 to 15:20, the five repair sessions 15:20 to 15:25, the repair
-  round's routing session from 15:25 (r34: 35 minutes).
+  round's routing session 15:25 to 16:08 (r34: 35 minutes), the final
+  views and the hand-off views to 16:17.
+* The rest of the lane then matched r34's as well: the last routing
+  session's database, ``final.odb`` and ``final.v``; the final and hand-off
+  LEF and Liberty of every corner and the scan description (identical to
+  the committed ``views/dvse_lane`` too); ``final.spef`` and the hand-off
+  SPEF but for the date line of their headers; and ``final.gds`` but for
+  the date fields of its 128 BGNLIB and BGNSTR records
+  (``scripts/gds_nodate_md5.py``: c57f6944babe7a9ce650632779e1ae34 for
+  both streams). The lane's layout is therefore r26's, rebuilt from a
+  clean checkout in 1 hour 48 minutes (14:29 to 16:17, the RTL steps
+  beside it).
 
 2. Not Yet Run
 ==============
 
-The lane's last routing session, fill, GDS and views, its sign-off, the
-whole top build (about 5.3 hours at 14 threads in r34), the top's sign-off
+The lane's sign-off (started at landing), the whole top build (about 5.3 hours at 14 threads in r34), the top's sign-off
 and the flat checks. No figure of the README comes from r37 yet, and the
 run's duration is not yet known.

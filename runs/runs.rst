@@ -48,7 +48,7 @@ r34    top        routed          -3.4      -3.4       +16.6   0         -      
 r35    top        sign-off        +11.2     0          +5.0    0         0      4,515      SLVT twins into lane 0; PASS, recorded; flat met
 r34    lane       release         +10.8     0          +4.4    0         0      2,939      --release at c3d75f4; SIGNOFF PASS, r27 matched
 r36    top        release         +11.3     0          +5.0    0         0      4,515      clock SLVT twins: insertion met; release PASS
-r37    lane       routed repair   -         -          -       -         -      -          clean checkout: stages as r34's bit for bit
+r37    lane       GDS, views      -         -          -       -         -      -          clean checkout: r34's lane bit for bit, 1 h 48
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed signed-off layouts and built none: r16 to r18 those

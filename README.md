@@ -139,10 +139,10 @@ The open items are these:
   build, and the release runs judged it. r37 (`runs/r37_clean_checkout_rebuild.rst`)
   runs `make signoff SIGNOFF_ARGS=--release` in a fresh clone of the
   release's flow on an empty build folder, resumed across sessions by the
-  content stamps: so far the RTL steps passed and the lane's stages from
-  synthesis to the fifth routed repair session came out bit for bit as
-  r34's; the rest of the lane, the top and both sign-off runs are still
-  to run.
+  content stamps: so far the RTL steps passed and the lane came out as
+  r34's in 1 hour 48 minutes (every stage database, netlist and view bit
+  for bit; SPEF and GDS but for their date fields); the lane's sign-off,
+  the top and the top's sign-off are still to run.
 * In r36 one core_clk buffer of the top
   (`clkbuf_2_0__f_core_root_regs_leaf_split15165`, BUFx12, behind two
   BUFx2 delay buffers) drives no load. Its leaf had one register, whose
@@ -222,6 +222,7 @@ off.
 | `scripts/scan_shift_sim NETLIST --sdf SDF --sdf-delay max` | the scan flush with the delays of one corner (`min` at FF), from an SDF written by `scripts/write_sdf.tcl` |
 | `python3 scripts/scan_description.py NETLIST TOP OUT` | each scan chain's ports, clock, length and flop order, as a plain table |
 | `scripts/layout_pictures.sh --level L --run NAME` | the routed picture without fill, a picture of each clock tree and, at the top, the global-route congestion map (`--self-test` gives it a clock net that the layout lacks, which must fail) |
+| `python3 scripts/gds_nodate_md5.py A.gds B.gds` | an MD5 of each GDS stream with its date fields cleared, to compare two streams of one layout |
 | `UNLOADED_ODB=DB openroad -no_splash -no_init -exit scripts/unloaded_cells.tcl` | the standard cells of a database whose outputs drive no load |
 
 `build/` holds every result and is not committed.
