@@ -275,7 +275,10 @@ $(BUILD)/%/final.gds: $(BUILD)/%/.gds.hash
 	  echo "error: the DEF reader joined wires that the database holds as separate segments, and would draw them short; $@ removed" >&2; \
 	  rm -f $@; exit 1; fi
 
-$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/image.py
+$(BUILD)/%/.final.png.hash: FORCE $(BUILD)/%/final.odb flow/image.py
+	$(stamp)
+
+$(BUILD)/%/final.png: $(BUILD)/%/.final.png.hash
 	$(KLAYOUT) -r flow/image.py -rd def_file=$(@D)/final.def -rd lefs="$$(cat $(@D)/final.lefs)" \
 	  -rd image=$@ -rd width=$(IMAGE_WIDTH_$*) -rd height=$(IMAGE_HEIGHT_$*)
 
@@ -288,9 +291,17 @@ TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT, \
                   asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib \
                   asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
-$(FINAL_VIEW_DIR)/dvse_lane_typical.lib: $(addprefix $(BUILD)/lib/,$(TYPICAL_LIBS))
-$(FINAL_VIEW_DIR)/dvse_lane_%.lib: $(BUILD)/dvse_lane/final.odb flow/final_views.tcl flow/view_budget.tcl flow/view_derate.tcl \
-    $(wildcard $(SDC_DIR)/dvse_lane.views.sdc)
+# Like the stages, the views and the hand-off files below are written again
+# when their inputs' content changes, not their dates: each has a stamp
+# (.NAME.hash beside it) that holds its inputs' hashes.
+stamp_of = $(dir $(1)).$(notdir $(1)).hash
+
+$(FINAL_VIEW_DIR)/.dvse_lane_typical.lib.hash: $(addprefix $(BUILD)/lib/,$(TYPICAL_LIBS))
+$(FINAL_VIEW_DIR)/.dvse_lane_%.lib.hash: FORCE $(BUILD)/dvse_lane/final.odb flow/final_views.tcl flow/view_budget.tcl \
+    flow/view_derate.tcl $(wildcard $(SDC_DIR)/dvse_lane.views.sdc)
+	$(stamp)
+
+$(FINAL_VIEW_DIR)/dvse_lane_%.lib: $(FINAL_VIEW_DIR)/.dvse_lane_%.lib.hash
 	@mkdir -p $(@D)
 	DESIGN=dvse_lane OUT_DIR=$(BUILD)/dvse_lane CORNER=$* \
 	  $(OPENROAD) $(BUILD)/dvse_lane/logs/final_views_$*.log flow/final_views.tcl
@@ -300,7 +311,10 @@ $(FINAL_VIEW_DIR)/dvse_lane.lef: $(FINAL_VIEW_DIR)/dvse_lane_slow.lib
 
 # The top balances its registers to the lanes' mean register arrival, which
 # is measured here at each corner in the main mode.
-$(FINAL_VIEW_DIR)/dvse_lane_%.insertion: $(BUILD)/dvse_lane/final.odb flow/block_insertion.tcl
+$(FINAL_VIEW_DIR)/.dvse_lane_%.insertion.hash: FORCE $(BUILD)/dvse_lane/final.odb flow/block_insertion.tcl
+	$(stamp)
+
+$(FINAL_VIEW_DIR)/dvse_lane_%.insertion: $(FINAL_VIEW_DIR)/.dvse_lane_%.insertion.hash
 	@mkdir -p $(@D)
 	DESIGN=dvse_lane OUT_DIR=$(BUILD)/dvse_lane CORNER=$* \
 	  $(OPENROAD) $(BUILD)/dvse_lane/logs/block_insertion_$*.log flow/block_insertion.tcl
@@ -331,38 +345,55 @@ handoff_files = $(call handoff_views,$(1)) \
 
 # Files of a level that no corner changes.
 define handoff_level
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
-	@mkdir -p $$(@D)
-	cp $$< $$@
+$(call stamp_of,$(HANDOFF_DIR)/$(1)/$(1).gds): FORCE $(BUILD)/$(1)/final.gds
+	$$(stamp)
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
-	@mkdir -p $$(@D)
-	cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(call stamp_of,$(HANDOFF_DIR)/$(1)/$(1).gds)
+	cp $(BUILD)/$(1)/final.gds $$@
+
+$(call stamp_of,$(HANDOFF_DIR)/$(1)/$(1).v): FORCE $(BUILD)/$(1)/final.v
+	$$(stamp)
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(call stamp_of,$(HANDOFF_DIR)/$(1)/$(1).v)
+	cp $(BUILD)/$(1)/final.v $$@
 
 # The slow corner's session writes the abstract.
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_slow.lib
 	test -f $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).scan: $(HANDOFF_NETLISTS_$(1)) scripts/scan_description.py scripts/scan_shift_sim
-	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+$(call stamp_of,$(HANDOFF_DIR)/$(1)/$(1).scan): FORCE $(HANDOFF_NETLISTS_$(1)) scripts/scan_description.py \
+    scripts/scan_shift_sim
+	$$(stamp)
+
+$(HANDOFF_DIR)/$(1)/$(1).scan: $(call stamp_of,$(HANDOFF_DIR)/$(1)/$(1).scan)
+	@mkdir -p $(HANDOFF_DIR)/logs
 	cat $(HANDOFF_NETLISTS_$(1)) > $(HANDOFF_DIR)/logs/$(1)_scan.v
 	python3 scripts/scan_description.py $(HANDOFF_DIR)/logs/$(1)_scan.v $(1) $$@
 endef
 
 # Parasitics, timing view and the constraints of each mode at one corner.
 define handoff_corner
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/final.odb flow/handoff_spef.tcl
-	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+$(call stamp_of,$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef): FORCE $(BUILD)/$(1)/final.odb flow/handoff_spef.tcl
+	$$(stamp)
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(call stamp_of,$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef)
+	@mkdir -p $(HANDOFF_DIR)/logs
 	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) CORNER=$(2) HANDOFF_DIR=$$(@D) BLOCK_VIEWS=$(HANDOFF_BLOCKS_$(1)) \
 	  $(OPENROAD) $(HANDOFF_DIR)/logs/$(1)_spef_$(2).log flow/handoff_spef.tcl
 
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef $(BUILD)/$(1)/final.odb \
+$(call stamp_of,$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib): FORCE $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef $(BUILD)/$(1)/final.odb \
     flow/handoff_views.tcl flow/view_budget.tcl flow/view_derate.tcl $(SDC_DIR)/$(1).views.sdc $(BUILD)/lib/.done
+	$$(stamp)
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(call stamp_of,$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib)
 	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) CORNER=$(2) HANDOFF_DIR=$$(@D) BLOCK_VIEWS=$(HANDOFF_BLOCKS_$(1)) \
 	  $(OPENROAD) $(HANDOFF_DIR)/logs/$(1)_views_$(2).log flow/handoff_views.tcl
 
-$(HANDOFF_DIR)/$(1)/$(1).%.$(2).sdc: $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef $(BUILD)/$(1)/final.odb \
+$(HANDOFF_DIR)/$(1)/.$(1).%.$(2).sdc.hash: FORCE $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef $(BUILD)/$(1)/final.odb \
     flow/handoff_sdc.tcl $(call level_sdcs,$(1)) $(BUILD)/lib/.done
+	$$(stamp)
+
+$(HANDOFF_DIR)/$(1)/$(1).%.$(2).sdc: $(HANDOFF_DIR)/$(1)/.$(1).%.$(2).sdc.hash
 	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) MODE=$$* CORNER=$(2) HANDOFF_DIR=$$(@D) BLOCK_VIEWS=$(HANDOFF_BLOCKS_$(1)) \
 	  $(OPENROAD) $(HANDOFF_DIR)/logs/$(1)_sdc_$$*_$(2).log flow/handoff_sdc.tcl
 endef
@@ -370,7 +401,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))) \
   $(foreach corner,$(FINAL_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
 
-$(filter-out %.gds %.v %.scan,$(call handoff_files,dvse_top)): $(FINAL_LANE_VIEWS)
+$(foreach file,$(filter-out %.gds %.v %.scan %.lef,$(call handoff_files,dvse_top)),$(call stamp_of,$(file))): \
+  $(FINAL_LANE_VIEWS)
 
 HANDOFF_FILES := $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 
