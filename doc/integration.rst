@@ -851,9 +851,11 @@ SRAM model                          abstract and typical-only Liberty, so SRAM p
 test clock muxes                    no glitch protection, ``scan_mode`` changes only with
                                     all clocks stopped (section 7.1)
 surviving mutants                   five survive the benches at the two levels (lane 7 and
-                                    13, top 18, 100 and 103); three are proved equivalent
-                                    (``scripts/mutant_proofs.sh``), lane 7 and top 18 are
-                                    argued in Dahlonega-VSE Specification, section 15
+                                    13, top 18, 100 and 103); all five are proved
+                                    equivalent (``scripts/mutant_proofs.sh``) under the
+                                    input rules of Dahlonega-VSE Specification, section
+                                    15: top 18 for at least 3 core_clk edges in each
+                                    apb_clk period, lane 7 with ``scan_en`` low
 four blocks in step                 the lanes of one block stop and restart on one edge, but
                                     nothing in the block aligns the four blocks (section 10)
 clean rebuild                       both levels were built from an empty build folder (r34),

@@ -940,22 +940,27 @@ The six mutants that survived the top testbench alone were traced through the
 RTL. One is caught by the lane testbench, and the other five change no output
 at the specified clocks, for the reasons below. The command's own proof does
 not decide them within its time, so they stay survivors in its counts.
-Three of them (lane 13, top 100 and top 103) are proved equivalent to the
-unchanged module by ``scripts/mutant_proofs.sh``: both copies start from one
-arbitrary state, every output is compared at every step, and each register
-takes a new value only in a step that holds an edge of its clock, so that
-core_clk and lane_clk edges come in any order and ratio. The other two rest
-on timing that a proof without delays cannot represent, and are argued only.
+All five are proved equivalent to the unchanged design by
+``scripts/mutant_proofs.sh``: both copies start from one arbitrary state, every
+output is compared at every step, and the clocks' edges come in any order,
+bounded only by the input rules below. In the proofs of lane 13 and top 18,
+100 and 103 each register takes a new value only in a step that holds an edge
+of its clock. Top 18 is proved on the APB slave joined to the top registers
+as ``dvse_top`` joins them, since the slave alone shows the mutant at its
+outputs. Lane 7 is proved with every clock as a signal, because the record
+FIFO's rows run on gated clocks through a latch and the mutant loads on a
+falling edge.
 
 =======  =====  ====================================  ==============================================
 Level    No.    Mutant                                Outcome
 =======  =====  ====================================  ==============================================
-lane     7      record FIFO row 4 clocked on the      equivalent. The gate opens on the falling edge
-                inverted clock                        before the write edge, and the row takes the
-                                                      same stamp and fail mask half a cycle early,
-                                                      because both are registers on the rising
-                                                      edge of lane_clk_free. The slot was read at
-                                                      least two lane cycles earlier, and the row is
+lane     7      record FIFO row 4 clocked on the      equivalent, proved in the functional modes
+                inverted clock                        (``scan_en`` low). The gate opens on the
+                                                      falling edge before the write edge, and the
+                                                      row takes the same stamp and fail mask half a
+                                                      cycle early, because both are registers on
+                                                      the rising edge of lane_clk_free. The slot
+                                                      holds no unread record then, and the row is
                                                       read only after the write pointer, which
                                                       advances at the normal write edge, has
                                                       crossed its synchronizer. A clock that stops
@@ -971,14 +976,21 @@ lane     13     register index bit 5 ignored in the   equivalent, proved. The de
                                                       always comes with count select bit 1 set, and
                                                       the read takes the counter, never the
                                                       register value.
-top      18     APB request address bit 0 cleared     equivalent at the specified clocks. A request
-                one apb_clk cycle after the setup     reaches the CSR only while it is idle, and the
-                edge                                  CSR captures the address at the third core_clk
-                                                      edge after the request toggle, within four
-                                                      core_clk cycles (3.6 ns) of the setup edge.
-                                                      The bit is cleared 10 ns after that edge, so
-                                                      only a core_clk period above 2.5 ns could
-                                                      show the mutant.
+top      18     APB request address bit 0 cleared     equivalent, proved for any clocks with at least
+                one apb_clk cycle after the setup     3 core_clk edges in each apb_clk period (the
+                edge                                  specified ones give 11). A request reaches the
+                                                      CSR while it is idle, and the CSR captures the
+                                                      address at the third core_clk edge after the
+                                                      request toggle, before the next apb_clk edge
+                                                      clears the bit. In an APB crossing reset the
+                                                      CSR also captures the fields again at each
+                                                      core_clk edge while its synchronizer still
+                                                      shows the old toggle, and these captures take
+                                                      the cleared bit; the proof shows that each is
+                                                      replaced by the next request's capture before
+                                                      any decode or lane take reads it. With 2
+                                                      core_clk edges in an apb_clk period the proof
+                                                      fails.
 top      100    lane access timer bit 7 inverted      equivalent, proved. Every reader sees the
                                                       inverted bit, the timer's own increment
                                                       included, so k cycles after the timer is
@@ -1011,6 +1023,53 @@ well. The rules are written in ``tests/mutant_proofs/dvse_lane_csr_proof.sv``.
   edges counted from the second core_clk edge of that reset.
 * ``vec_rst`` is high after every core_clk edge that saw ``lane_rst`` high,
   and rises at no other edge.
+
+The proof of lane 7, written in ``tests/mutant_proofs/dvse_fail_record_proof.sv``,
+compares the record FIFO's outputs, ``record_data`` while ``record_valid`` is
+high, and asserts every register but row 4 and its gate's latch equal in both
+copies. Its invariants, proved by induction with it, keep the pointers and
+their synchronized copies in order once both sides have been cleared, and
+allow row 4 to differ only while it holds no record waiting to be read. The
+input rules are these:
+
+* ``scan_en`` is low. The first step is in reset with both clocks low, and
+  every step changes at least one clock.
+* ``compared``, ``fail``, ``any_fail`` and the drop clear change only at a
+  rising edge of lane_clk_free; ``lane_rst`` rises in any step and falls only
+  at such an edge. lane_clk_free may stop at any time.
+* ``record_ready`` and the core-side reset change only at a core_clk edge, and
+  a core_clk edge comes between two lane_clk_free edges or with the second
+  (core_clk never stops, and its period is not above lane_clk's).
+* The core-side reset is high at every core_clk edge that follows a step with
+  ``lane_rst`` high or one of the two core_clk edges that saw it, and rises at
+  no other edge. ``lane_rst`` falls only after two lane_clk_free edges counted
+  from the core side's reset (eight in the design).
+
+The proof of top 18 runs in two stages, written in
+``tests/mutant_proofs/dvse_apb_csr_pair_proof.sv``. The capture lemma is
+proved on the unchanged design alone: whenever the CSR reads the request
+fields that it captured last, in any access state but idle or at a lane's
+take, they were captured within one apb_clk cycle of the setup edge that set
+them. The comparison then assumes it, and proves by induction that every
+register but the request address and the captured fields is equal in both
+copies, that the request address differs at most in bit 0 and not within that
+cycle, and that every output, and the lane fields at each take, are equal.
+The input rules are these:
+
+* Every apb_clk period holds at least 3 core_clk edges, and every step holds
+  an edge of at least one clock.
+* The APB crossing resets of the two halves are the outputs of their
+  synchronizers (section 8.1): both assert without a clock edge while
+  ``apb_rst_n`` or ``core_rst_n`` is low, which lasts at least one apb_clk
+  edge (20 ns, section 8.3), and each releases on the second edge of its
+  clock after the release. The first step is in that reset, with the
+  datapath and configuration resets high until its first release.
+* APB transfers follow the protocol at each apb_clk edge: the access phase
+  follows the setup phase and holds its fields until PREADY.
+* Each lane's core half takes ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+  at a core_clk edge where its ``cfg_req`` is high, no request of its own is
+  pending and its ``cfg_ack`` is low, and answers with a one-cycle
+  ``cfg_ack`` after any delay (``dvse_lane_csr``). Every other input is free.
 
 The sign-off configurations also list faults particular to this design, as
 patches and one damaged input under ``tests/faults/``. The sign-off command

@@ -53,7 +53,7 @@ r37    lane       GDS, views      -         -          -       -         -      
 
 The runs below analysed signed-off layouts and built none: r16 to r18 those
 of r15 (top) and r09 (lane), and the r33 entry the top of r33 with the lane
-of r26.
+of r26. r38 analysed the frozen RTL.
 
 =====  =========================================  ==============================================================
 Run    Analysis                                   Decided
@@ -84,4 +84,8 @@ r36    pictures without fill, clock trees,        top routed, core_clk, pin_clk 
                                                   (``runs/excerpts/r36_pictures.txt``); no other cell without
                                                   a load but the tree builder's balancing loads
                                                   (``runs/excerpts/r36_unloaded_cells.txt``)
+r38    equivalence proofs of the surviving       all five proved (lane 7 and top 18 for the first time, by
+       mutants                                    k-induction); six changed designs or rules fail
+                                                  (``runs/r38_mutant_proofs.rst``,
+                                                  ``runs/excerpts/r38_mutant_proofs.txt``)
 =====  =========================================  ==============================================================

@@ -69,7 +69,64 @@ parser.add_argument("--ports", required=True)
 parser.add_argument("--gold", required=True)
 parser.add_argument("--gate", required=True)
 parser.add_argument("--output", required=True)
+parser.add_argument("--qualified", nargs="*", default=[],
+                    help="outputs that the proof file compares itself, in the steps where they are read")
+parser.add_argument("--equal-state", nargs="*", default=None, metavar="EXCEPT",
+                    help="also assert that every register but the ones named is equal in both copies, "
+                         "as the invariant for an induction engine")
+parser.add_argument("--signals", action="store_true",
+                    help="the copies keep their clocked flops and latches (sby multiclock), with every "
+                         "register exposed as an output; both start from one state")
 arguments = parser.parse_args()
+
+
+# Signals model: every flop and latch output exposed by 'expose -dff'. Both
+# copies are assumed equal in the first step, and every register but the
+# ones named in --equal-state is asserted equal in every step.
+def signals_miter():
+    original = module_of(arguments.ports, "gold")
+    gold = module_of(arguments.gold, "gold")
+    gate = module_of(arguments.gate, "gate")
+    inputs = [name for name, port in original["ports"].items() if port["direction"] == "input"]
+    outputs = [name for name, port in original["ports"].items() if port["direction"] == "output"]
+    exposed = {name: len(port["bits"]) for name, port in gold["ports"].items() if port["direction"] == "output"}
+    if {name: len(port["bits"]) for name, port in gate["ports"].items() if port["direction"] == "output"} != exposed:
+        raise SystemExit("the original and the mutant have different registers")
+    registers = [name for name in exposed if name not in outputs]
+    differ = arguments.equal_state or []
+    for name in differ + arguments.qualified:
+        if name not in exposed:
+            raise SystemExit(f"{name} is not a register or output")
+    lines = []
+    connections = {"gold": [], "gate": []}
+    for name in inputs:
+        for side in connections:
+            connections[side].append(f".{escaped(name)}({escaped(name)})")
+    for name, width in exposed.items():
+        for side in connections:
+            lines.append(f"  wire [{width - 1}:0] {side}_{plain(name)};")
+            connections[side].append(f".{escaped(name)}({side}_{plain(name)})")
+    for side in connections:
+        lines.append(f"  {side} u_{side} (")
+        lines.append("    " + ",\n    ".join(connections[side]))
+        lines.append("  );")
+    lines.append("  always @* begin")
+    lines.append("    if ($initstate) begin")
+    for name in exposed:
+        lines.append(f"      assume (gold_{plain(name)} == gate_{plain(name)});")
+    lines.append("    end")
+    for name in exposed:
+        if name not in differ and name not in arguments.qualified:
+            lines.append(f"    assert (gold_{plain(name)} == gate_{plain(name)});")
+    lines.append("  end")
+    with open(arguments.output, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    print(f"{len(inputs)} inputs, {len(outputs)} outputs, {len(registers)} registers exposed")
+
+
+if arguments.signals:
+    signals_miter()
+    raise SystemExit(0)
 
 original = module_of(arguments.ports, "gold")
 gold = module_of(arguments.gold, "gold")
@@ -77,6 +134,9 @@ gate = module_of(arguments.gate, "gate")
 
 inputs = [name for name, port in original["ports"].items() if port["direction"] == "input"]
 outputs = [name for name, port in original["ports"].items() if port["direction"] == "output"]
+for name in arguments.qualified:
+    if name not in outputs:
+        raise SystemExit(f"{name} is not an output")
 clocks, flop_bits = register_clocks(original, inputs)
 state = registers(gold, clocks, flop_bits)
 if registers(gate, clocks, flop_bits) != state:
@@ -120,7 +180,15 @@ for side in connections:
 # Every output in every step
 lines.append("  always @* begin")
 for name in outputs:
-    lines.append(f"    assert (gold_{plain(name)} == gate_{plain(name)});")
+    if name not in arguments.qualified:
+        lines.append(f"    assert (gold_{plain(name)} == gate_{plain(name)});")
+if arguments.equal_state is not None:
+    for name in arguments.equal_state:
+        if name not in state:
+            raise SystemExit(f"{name} is not a register")
+    for register in state:
+        if register not in arguments.equal_state:
+            lines.append(f"    assert (gold_{plain(register)} == gate_{plain(register)});")
 lines.append("  end")
 
 with open(arguments.output, "w") as file:

@@ -11,6 +11,7 @@ proofs=$root/tests/mutant_proofs
 work=build/mutant_proofs
 limit=600
 jobs=3
+induction_depth=8
 while [ $# -gt 0 ]; do
   case $1 in
     --work)    work=$2; shift 2 ;;
@@ -39,6 +40,23 @@ declare -A sources=(
   [dvse_lane_csr]="dvse_pkg.sv dvse_sync.sv dvse_lane_csr.sv"
   [dvse_csr]="dvse_pkg.sv dvse_sync.sv dvse_csr.sv"
   [dvse_apb_slave]="dvse_sync.sv dvse_apb_slave.sv"
+  [dvse_apb_csr_pair]="dvse_pkg.sv dvse_sync.sv dvse_apb_slave.sv dvse_csr.sv proof:dvse_apb_csr_pair.sv"
+  [dvse_fail_record]="dvse_pkg.sv dvse_sync.sv dvse_clock_gate.sv dvse_fail_record.sv proof:icg_model.sv"
+)
+
+# How a module's clocks are modelled. tick: every flop runs on a rising edge
+# of a clock port, each proof step marks the edges it holds (tick_map.v), and
+# both copies start from one arbitrary state (scripts/mutant_miter.py).
+# signals: gated clocks, falling edges and latches, so every clock is a signal
+# that may change in any step (sby multiclock), every flop and latch is
+# exposed, and both copies start from one arbitrary state
+# (scripts/mutant_miter.py --signals).
+declare -A clocking=(
+  [dvse_lane_csr]=tick
+  [dvse_csr]=tick
+  [dvse_apb_slave]=tick
+  [dvse_apb_csr_pair]=tick
+  [dvse_fail_record]=signals
 )
 
 # Internal wires that a proof file reads beside the registers
@@ -46,6 +64,25 @@ declare -A observe=(
   [dvse_lane_csr]="w:take"
   [dvse_csr]=""
   [dvse_apb_slave]=""
+  [dvse_apb_csr_pair]="w:u_csr.request_new"
+  [dvse_fail_record]=""
+)
+
+# Outputs that the proof file compares itself, only in the steps where they
+# are read
+declare -A qualified=(
+  [dvse_lane_csr]=""
+  [dvse_csr]=""
+  [dvse_apb_slave]=""
+  [dvse_apb_csr_pair]="cfg_addr cfg_write cfg_wdata"
+  [dvse_fail_record]="record_data"
+)
+
+# Registers that the mutant may make differ, where the proof runs by
+# induction on the equality of all the others (the proof file relates them)
+declare -A differ=(
+  [dvse_apb_csr_pair]="u_apb_slave.request_address u_csr.access_address u_csr.access_register"
+  [dvse_fail_record]="g_row[4].word g_row[4].u_row_gate.u_gate.enable_latched"
 )
 
 # ----------------------------------------------------------------------------
@@ -85,7 +122,11 @@ prove() {
     [ $side = gate ] && tree=$mutant
     files=""
     for file in ${sources[$top]}; do
-      files="$files $work/trees/$tree/rtl/$file"
+      # proof: names a proof-only wrapper, the same in both copies
+      case $file in
+        proof:*) files="$files $proofs/${file#proof:}" ;;
+        *)       files="$files $work/trees/$tree/rtl/$file" ;;
+      esac
     done
     cat > $side.ys <<EOF
 read_slang --top $top -j 1 $files
@@ -95,13 +136,23 @@ memory
 flatten
 opt_clean
 rename $top $side
+EOF
+    if [ ${clocking[$top]} = tick ]; then
+      cat >> $side.ys <<EOF
 write_json ${side}_ports.json
 techmap -map $proofs/tick_map.v t:\$dff
 expose -dff -cut
 ${observe[$top]:+expose ${observe[$top]}}
 write_json ${side}_state.json
-write_rtlil $side.il
 EOF
+    else
+      cat >> $side.ys <<EOF
+write_json ${side}_ports.json
+expose -dff
+write_json ${side}_state.json
+EOF
+    fi
+    echo "write_rtlil $side.il" >> $side.ys
     if ! yosys -q -l $side.log $side.ys > /dev/null 2>&1; then
       echo "UNDECIDED yosys failed on the $side copy ($folder/$side.log)" > verdict
       cd "$root"
@@ -109,8 +160,14 @@ EOF
     fi
   done
 
+  local options="" model=""
+  if [ ${clocking[$top]} = signals ]; then
+    options="multiclock on"
+    model="--signals"
+  fi
   if ! python3 "$root/scripts/mutant_miter.py" --ports gold_ports.json --gold gold_state.json \
-       --gate gate_state.json --output miter.svh > miter.log 2>&1; then
+       --gate gate_state.json --output miter.svh $model ${qualified[$top]:+--qualified ${qualified[$top]}} \
+       ${differ[$top]:+--equal-state ${differ[$top]}} > miter.log 2>&1; then
     echo "UNDECIDED miter not built: $(tail -1 miter.log)" > verdict
     cd "$root"
     return
@@ -121,11 +178,16 @@ EOF
   if [ $mode = cover ]; then
     depth="depth 40"
     engine="smtbmc yices"
+  elif [ $mode = induct ]; then
+    # k-induction, over the register equalities that the miter asserts
+    depth="depth $induction_depth"
+    engine="smtbmc yices"
   fi
   cat > proof.sby <<EOF
 [options]
-mode $mode
+mode ${mode/induct/prove}
 $depth
+$options
 
 [engines]
 $engine
@@ -156,6 +218,8 @@ EOF
     local frame=$(grep -ohE "Proved output [0-9]+ in frame [0-9]+" proof/engine_0/logfile.txt 2>/dev/null | awk '{print $NF}' | sort -n | tail -1)
     if [ $mode = cover ]; then
       echo "PASS $(grep -c 'reached cover statement' sby.log) cases reached within 40 steps ($engine, $seconds s)" > verdict
+    elif [ $mode = induct ]; then
+      echo "PASS k-induction at depth $induction_depth ($engine, $seconds s)" > verdict
     else
       echo "PASS $engine, converged at frame ${frame:-0}, $seconds s" > verdict
     fi
@@ -175,17 +239,15 @@ EOF
   cd "$root"
 }
 
-# Runs the given proofs, at most $jobs at once
+# Runs the given proofs, at most $jobs at once, each starting as soon as one
+# ends. No proof reads another's result; the verdicts are combined below.
 batch() {
-  local count=0
   while [ $# -gt 0 ]; do
+    while [ "$(jobs -rp | wc -l)" -ge $jobs ]; do
+      wait -n
+    done
     prove $1 $2 $3 $4 $5 "$6" &
     shift 6
-    count=$((count + 1))
-    if [ $count -eq $jobs ]; then
-      wait
-      count=0
-    fi
   done
   wait
 }
@@ -205,7 +267,8 @@ line() {
 status=0
 report=()
 tree original > /dev/null || exit 1
-for patch in lane_13 top_100 top_103 top_18 lane_7 bad_lane_count_select bad_lane_format_decode bad_top_lane_timer; do
+for patch in lane_13 top_100 top_103 top_18 lane_7 bad_lane_count_select bad_lane_format_decode bad_top_lane_timer \
+             bad_apb_address bad_lane_row_gate; do
   if ! problem=$(tree $patch $patch.patch); then
     line "UNDECIDED" - - "$problem"
     status=1
@@ -217,19 +280,33 @@ done
 # ----------------------------------------------------------------------------
 # The lane register proofs run in two stages. The handshake lemma is proved on
 # the original against itself, then assumed where both copies are compared.
-# The cover run shows what the input rules leave reachable.
+# The cover runs show what the input rules leave reachable.
+#
+# Top mutant 18 runs in the APB slave joined to the top registers: the
+# capture lemma on the original, then the comparison that assumes it, and two
+# runs that must fail: the lemma with too slow a core_clk, and the comparison
+# with a slave that clears the bit at the setup edge.
+#
+# Lane mutant 7 runs in the record FIFO with every clock as a signal (a gated
+# clock, the gate's latch and a falling edge), by induction, with a changed
+# row gate that must fail. The longest runs start first.
 batch \
-  lane_handshake dvse_lane_csr original original prove "-DHANDSHAKE_STAGE" \
-  lane_reach     dvse_lane_csr original original cover "-DCOVER_STAGE" \
-  top_100        dvse_csr      original top_100  prove ""
-batch \
-  lane_13        dvse_lane_csr original lane_13  prove "" \
-  top_103        dvse_lane_csr original top_103  prove "" \
-  bad_select     dvse_lane_csr original bad_lane_count_select prove ""
-batch \
-  bad_decode     dvse_lane_csr  original bad_lane_format_decode prove "" \
-  bad_top        dvse_csr       original bad_top_lane_timer prove "" \
-  top_18         dvse_apb_slave original top_18   prove ""
+  lane_7         dvse_fail_record  original lane_7   induct "" \
+  top_103        dvse_lane_csr     original top_103  prove "" \
+  lane_13        dvse_lane_csr     original lane_13  prove "" \
+  bad_row_gate   dvse_fail_record  original bad_lane_row_gate induct "" \
+  bad_decode     dvse_lane_csr     original bad_lane_format_decode prove "" \
+  top_100        dvse_csr          original top_100  prove "" \
+  lane_handshake dvse_lane_csr     original original prove "-DHANDSHAKE_STAGE" \
+  bad_top        dvse_csr          original bad_top_lane_timer prove "" \
+  bad_ratio      dvse_apb_csr_pair original original prove "-DLEMMA_STAGE -DCORE_EDGES=2" \
+  top_18_lemma   dvse_apb_csr_pair original original induct "-DLEMMA_STAGE" \
+  top_18         dvse_apb_csr_pair original top_18   induct "" \
+  bad_select     dvse_lane_csr     original bad_lane_count_select prove "" \
+  lane_7_reach   dvse_fail_record  original lane_7   cover "-DCOVER_STAGE" \
+  top_18_reach   dvse_apb_csr_pair original top_18   cover "-DCOVER_STAGE" \
+  lane_reach     dvse_lane_csr     original original cover "-DCOVER_STAGE" \
+  bad_address    dvse_apb_csr_pair original bad_apb_address prove ""
 
 # ----------------------------------------------------------------------------
 # Verdicts
@@ -261,14 +338,22 @@ esac
 
 lane_proof top 103 top_103 "dvse_lane_csr, count_select loaded in cycles without an access" || status=1
 
-# Not provable at module level: reported, not counted
+# Top mutant 18: both stages must pass
+lemma=$(verdict top_18_lemma)
 result=$(verdict top_18)
-case ${result%% *} in
-  FAIL) line "NOT PROVED" top 18 "dvse_apb_slave, request_address[0] cleared after the setup edge: the module's outputs differ, ${result#* }" ;;
-  PASS) line "PROVED" top 18 "dvse_apb_slave, request_address[0] cleared after the setup edge: ${result#* }" ;;
-  *)    line "UNDECIDED" top 18 "dvse_apb_slave, request_address[0] cleared after the setup edge: ${result#* }"; status=1 ;;
+word="UNDECIDED"
+case "${lemma%% *} ${result%% *}" in
+  "PASS PASS") word="PROVED" ;;
+  *FAIL*)      word="NOT PROVED" ;;
 esac
-line "NOT PROVED" lane 7 "dvse_fail_record, row 4 clock gate on the inverted clock: not attempted, the argument is half-cycle timing of the row flops and the gate latch, which a zero-delay proof with free inputs cannot decide"
+line "$word" top 18 "dvse_apb_slave with dvse_csr, request_address[0] cleared after the setup edge, at least 3 core_clk edges in each apb_clk period: capture lemma ${lemma#* }; equivalence ${result#* }"
+[ "$word" = PROVED ] || status=1
+result=$(verdict lane_7)
+case ${result%% *} in
+  PASS) line "PROVED" lane 7 "dvse_fail_record, row 4 clock gate on the inverted clock: ${result#* }" ;;
+  FAIL) line "NOT PROVED" lane 7 "dvse_fail_record, row 4 clock gate on the inverted clock: ${result#* }"; status=1 ;;
+  *)    line "UNDECIDED" lane 7 "dvse_fail_record, row 4 clock gate on the inverted clock: ${result#* }"; status=1 ;;
+esac
 
 # Controls: each must fail with a counterexample
 control() {
@@ -284,10 +369,23 @@ control() {
 control bad_select "bad_lane_count_select.patch, lane register proof"
 control bad_decode "bad_lane_format_decode.patch, lane register proof"
 control bad_top "bad_top_lane_timer.patch, top register proof"
+control bad_ratio "capture lemma with 2 core_clk edges in an apb_clk period"
+control bad_address "bad_apb_address.patch, APB slave and top register proof"
+control bad_row_gate "bad_lane_row_gate.patch, record FIFO proof"
 
 case ${reach%% *} in
   PASS) line "REACHED" lane - "lane register input rules: ${reach#* }" ;;
   *)    line "UNREACHED" lane - "lane register input rules: ${reach#* }"; status=1 ;;
+esac
+reach=$(verdict lane_7_reach)
+case ${reach%% *} in
+  PASS) line "REACHED" lane - "record FIFO input rules: ${reach#* }" ;;
+  *)    line "UNREACHED" lane - "record FIFO input rules: ${reach#* }"; status=1 ;;
+esac
+reach=$(verdict top_18_reach)
+case ${reach%% *} in
+  PASS) line "REACHED" top - "APB slave and top register input rules: ${reach#* }" ;;
+  *)    line "UNREACHED" top - "APB slave and top register input rules: ${reach#* }"; status=1 ;;
 esac
 
 # ----------------------------------------------------------------------------

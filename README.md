@@ -115,7 +115,7 @@ run that gave it.
 | ATPG | informative | not run, no ATPG tool on the machine | r17 |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
 | Mutants caught, lane / top | 85% (control 70%) | 93.3% and 100% / 96.7% and 90% | `signoff run --only mutants` on the frozen RTL, lane testbench added |
-| Surviving mutants proved equivalent | informative | 3 of 5 (lane 13, top 100, top 103); lane 7 and top 18 argued only | `scripts/mutant_proofs.sh` |
+| Surviving mutants proved equivalent | informative | 5 of 5 (lane 7 and 13, top 18, 100 and 103), with 4 changed designs that fail the same proofs | r38, `scripts/mutant_proofs.sh` |
 | Project faults caught, lane / top | every fault | 2 of 2 / 4 of 4 | `signoff run --only faults` |
 
 The gate-level clocking, the scan flush with SDF, the drop maps per rail
@@ -176,21 +176,34 @@ The open items are these:
   have no hold check in the flat check, since scan_mode holds the mux on
   clock_0 for every state of its flops (`scripts/mux_scan_proof.sh`, run in
   CI).
-* The lane's final views and insertion files, the pictures and the
-  hand-off files follow their inputs' dates, not content stamps, so a new
-  checkout over a kept build folder writes them again (some 10 minutes for
-  the lane's views) although the stamped stages before them are kept.
+* Up to release 1.0 the lane's final views and insertion files, the
+  finished pictures and the hand-off files followed their inputs' dates, so
+  a new checkout over a kept build folder wrote them again (some 10 minutes
+  for the lane's views). They now carry content stamps like the stages
+  (`flow/backend.mk`): on a copy of r34's lane build, after the stamps were
+  written, touching the inputs of the lane's final views, picture and
+  hand-off files wrote none of them again, and a changed picture script
+  wrote the picture alone again. The top's rules were read in the make
+  database, not run.
+  Run r37 rebuilds the release's flow, which has the date rules.
 * Five mutants survive the benches at the two levels (lane 7 and 13, top
   18, 100 and 103), and the sign-off command's own proof does not decide
   them, so they stay survivors in its counts. `scripts/mutant_proofs.sh`
-  proves three of them equivalent to the unchanged module (lane 13, top 100
-  and 103; the lane ones under the reset rules that the top gives the lane,
-  Dahlonega-VSE Specification, section 15), and sees each of three changed
-  modules fail the same proofs. Lane 7 and top 18 rest on timing that a
-  proof without delays cannot represent, and are argued in section 15
-  only. The sixth (lane 11) is caught by the lane testbench
-  (`tb/dvse_lane_tb.sv`), which the command does not count at a release;
-  there the lane stands at 27 of 30.
+  proves all five equivalent to the unchanged design (run r38,
+  `runs/r38_mutant_proofs.rst`) under input rules taken from the
+  specification (Dahlonega-VSE Specification, section 15), and sees each of
+  four changed designs fail the same proofs: lane 7 in the record FIFO with
+  every clock as a signal, in the functional modes; top 18 on the APB slave
+  joined to the top registers, for any clocks with at least 3 core_clk
+  edges in each apb_clk period (the specified ones give 11; with 2 the proof
+  fails). The top 18 proof also covers what the earlier argument left out:
+  in an APB crossing reset the registers capture the request fields again at
+  each core_clk edge while the toggle pair is out of step, and these
+  captures take the mutant's cleared bit; the proof shows that each is
+  replaced by the next request's capture before it is read. The sixth
+  (lane 11) is caught by the lane testbench (`tb/dvse_lane_tb.sv`), which
+  the command does not count at a release; there the lane stands at 27 of
+  30.
 
 ## Tools
 
@@ -217,7 +230,7 @@ off.
 | `signoff run signoff/dvse_top.toml --only faults --out build/so_faults` | the project's own faults planted in a copy, each of which a test must catch (likewise for the lane) |
 | `scripts/layout_analyses.sh --lane L --top T --run NAME` | on the sign-off output folders of both levels: SDF at SS and FF, every scan chain flushed with it, the chain tables, the drop maps per rail and the power split |
 | `scripts/reset_xcheck` | the four-state reset simulation |
-| `scripts/mutant_proofs.sh` | the equivalence proofs of the surviving mutants against the unchanged modules, with three changed modules that must fail them |
+| `scripts/mutant_proofs.sh` | the equivalence proofs of the surviving mutants against the unchanged designs, with the runs that show what their input rules reach and four changed designs that must fail them |
 | `scripts/mux_scan_proof.sh` | the proof that the lane clock mux passes clock_0 alone while scan_mode is high, for every state of its enable flops, and the same proof seen to fail on a changed mux |
 | `scripts/scan_shift_sim NETLIST --sdf SDF --sdf-delay max` | the scan flush with the delays of one corner (`min` at FF), from an SDF written by `scripts/write_sdf.tcl` |
 | `python3 scripts/scan_description.py NETLIST TOP OUT` | each scan chain's ports, clock, length and flop order, as a plain table |
