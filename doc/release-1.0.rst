@@ -17,12 +17,12 @@ Both levels give SIGNOFF PASS with ``signoff run --release`` at this
 commit, with nothing open and the record check comparing each level
 against ``runs/signoff.csv``:
 
-==========  ===============================================  ==========================
-Level       Command                                          Verdict
-==========  ===============================================  ==========================
+==========  ================================================  ==========================
+Level       Command                                           Verdict
+==========  ================================================  ==========================
 dvse_lane   ``signoff run signoff/dvse_lane.toml --release``  SIGNOFF PASS, 30 checks, record 18 of 18
 dvse_top    ``signoff run signoff/dvse_top.toml --release``   SIGNOFF PASS, 32 checks, record 18 of 18
-==========  ===============================================  ==========================
+==========  ================================================  ==========================
 
 The lane's record is that of run r27 (the lane of r26, whose layout r34
 repeats); the top's is that of run r35, and r36 lies within it.
@@ -53,19 +53,19 @@ modes, scan, supplies and the limitations.
 The figures below come from the runs named; the README lists every target
 of the specification with its figure and run.
 
-=============================================  ==============  =========================  ======
-Target                                         Limit           Figure                     Run
-=============================================  ==============  =========================  ======
-lane setup / hold, worst mode and corner       0 ps            +10.8 / +4.4 ps            r26
-top setup / hold, worst mode and corner        0 ps            +11.3 ps / +5.0 ps     r36
-flat setup / hold across both levels           0 ps            +5.8 ps / +4.8 ps   r36
-core_clk insertion across both levels, SS      600 ps          592.2 ps                      r36
-core_clk spread across both levels, SS / FF    100 ps          67.6 ps / 70.0 ps    r36
-scan_clk spread in shift, SS                   100 ps          77.2 ps                     r36
-pin_clk spread in freerun, SS                  100 ps          53.9 ps                   r36
-static drop at sign-off, lane / top            1% / 2%         0.24% / 0.75% (VDD) and 0.95% (VSS)            r26, r36
-DRC and LVS, both levels                       clean           clean                      r26, r36
-=============================================  ==============  =========================  ======
+=============================================  ==============  ===================================  ========
+Target                                         Limit           Figure                               Run
+=============================================  ==============  ===================================  ========
+lane setup / hold, worst mode and corner       0 ps            +10.8 / +4.4 ps                      r26
+top setup / hold, worst mode and corner        0 ps            +11.3 ps / +5.0 ps                   r36
+flat setup / hold across both levels           0 ps            +5.8 ps / +4.8 ps                    r36
+core_clk insertion across both levels, SS      600 ps          592.2 ps                             r36
+core_clk spread across both levels, SS / FF    100 ps          67.6 ps / 70.0 ps                    r36
+scan_clk spread in shift, SS                   100 ps          77.2 ps                              r36
+pin_clk spread in freerun, SS                  100 ps          53.9 ps                              r36
+static drop at sign-off, lane / top            1% / 2%         0.24% / 0.75% (VDD) and 0.95% (VSS)  r26, r36
+DRC and LVS, both levels                       clean           clean                                r26, r36
+=============================================  ==============  ===================================  ========
 
 4. Changes Since the Top of Run r33
 ===================================
@@ -93,7 +93,7 @@ target but missed flat setup across both levels at SS (-38.4 ps on
   GDS rule fails where the DEF reader would join a wire.
 
 5. Known Limitations and Open Items
-==================================
+===================================
 
 * ``make signoff`` from a clean checkout on an empty build folder has not
   been run to its end as one job: on this machine the lane takes about 1.6

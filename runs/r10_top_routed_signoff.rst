@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r10  Top routed with lane trunks, and its sign-off run
-=====================================================
+======================================================
 
 The top was rebuilt from its floorplan with the routed lane's views (r09) by
 ``make top-final`` at commit 537c2c8, with two stages cut for the session's

@@ -47,19 +47,19 @@ cores busy on average); each later routing session takes about 40. The
 sessions read the lane's derated checks, and the first repair round's
 setup session at SS found the ``lane_rst`` broadcast into lane 0 short:
 
-========  ===================================  ===========  ===========
-Session   Mode, corner, repair                 Before       After
-========  ===================================  ===========  ===========
-8         lockstep SS, design margin, setup    -107.1 ps    -6.1 ps
-                                                            (``lane_rst``)
-10        lockstep SS, clock, design, setup    -12.6 ps     +10.1 ps
-17        lockstep SS, design margin, setup    -13.7 ps     +10.1 ps
+========  ===================================  ============  ===========
+Session   Mode, corner, repair                 Before        After
+========  ===================================  ============  ===========
+8         lockstep SS, design margin, setup    -107.1 ps     -6.1 ps
+                                                             (``lane_rst``)
+10        lockstep SS, clock, design, setup    -12.6 ps      +10.1 ps
+17        lockstep SS, design margin, setup    -13.7 ps      +10.1 ps
 21        detailed routing                     0 violations
-29        lockstep SS, setup                   -21.5 ps     +10.1 ps
-30        freerun SS, setup                    +10.2 ps     nothing to
-                                                            repair
+29        lockstep SS, setup                   -21.5 ps      +10.1 ps
+30        freerun SS, setup                    +10.2 ps      nothing to
+                                                             repair
 34        detailed routing                     finished
-========  ===================================  ===========  ===========
+========  ===================================  ============  ===========
 
 The first run of r34 on the earlier machine, at 8 threads, read the same
 figures in these sessions before it was stopped, so the top's repair

@@ -59,14 +59,14 @@ reading is under 15 ps (twice the residual), in both functional modes at
 SS. Registers, clock cells and the lanes keep their masters, and each swap
 is made only where the twin's outline and pins equal the cell's.
 
-==========  ========================  =====================  ======  ======================
-Session     Lane input                Top's reading before   Cells   After
-==========  ========================  =====================  ======  ======================
-35          ``u_lane_0/clock_select``  +2.67 ps               8       +52.38 ps
-(lockstep)  ``u_lane_0/vec_rst``       +3.98 ps               5       +35.61 ps
-36          none under 15 ps          -                      0       -
+==========  ==========================  =====================  ======  ======================
+Session     Lane input                  Top's reading before   Cells   After
+==========  ==========================  =====================  ======  ======================
+35          ``u_lane_0/clock_select``   +2.67 ps               8       +52.38 ps
+(lockstep)  ``u_lane_0/vec_rst``        +3.98 ps               5       +35.61 ps
+36          none under 15 ps            -                      0       -
 (freerun)
-==========  ========================  =====================  ======  ======================
+==========  ==========================  =====================  ======  ======================
 
 The top's worst setup in its own reading rose from +2.67 to +11.24 ps;
 hold at SS stayed +27.29 ps. ``clock_select`` is bounded by one core_clk
@@ -105,20 +105,20 @@ applicable) in 88 minutes, beside other runs on the machine, and wrote the
 top's figures to ``runs/signoff.csv``
 (``runs/excerpts/r35_top_signoff.txt``):
 
-=================================  =========================  ==================
-Figure                             r35                        r33
-=================================  =========================  ==================
+=================================  ==========================  ==================
+Figure                             r35                         r33
+=================================  ==========================  ==================
 setup, worst (lockstep and         +11.2 ps, ``s_axis_tdata``  +3.2 ps
 freerun, SS)                       [59] to ``beat_count_one``
 hold, worst (lockstep, freerun     +5.0 ps, ``u_fail_merger``  +7.6 ps
 and shift, FF)                     read pointer to the log
                                    SRAM's address
-hold at TT                         +19.4 ps                   +20.8 ps
-clock slew at TT (limit 60 ps)     48.6 ps                    47.7 ps
-static drop at 0.70 V, VDD / VSS   0.75% / 0.95%              0.86% (worst)
-cell area                          4,515.0 um2                4,467.8 um2
-power at the workload, TT          181.05 mW                  180.71 mW
-=================================  =========================  ==================
+hold at TT                         +19.4 ps                    +20.8 ps
+clock slew at TT (limit 60 ps)     48.6 ps                     47.7 ps
+static drop at 0.70 V, VDD / VSS   0.75% / 0.95%               0.86% (worst)
+cell area                          4,515.0 um2                 4,467.8 um2
+power at the workload, TT          181.05 mW                   180.71 mW
+=================================  ==========================  ==================
 
 The top's hand-off views were written from this layout (``make
 handoff``), committed in ``views/dvse_top`` and compared by the run's

@@ -1,6 +1,6 @@
-=========================================================================
-r37  make signoff from a clean checkout on an empty build folder (part 1)
-=========================================================================
+=============================================================================
+r37  make signoff from a clean checkout on an empty build folder (parts 1, 2)
+=============================================================================
 
 r37 is the reproduction of release 1.0 that the release asks for: a fresh
 clone of commit 307fe0d (whose flow, constraints, RTL and sign-off
@@ -14,7 +14,7 @@ at the Makefile's pinned thread counts (8 for the lane, 14 for the top). It
 started at 14:29 UTC. A working session is shorter than the whole run
 (about 8 hours: the lane to GDS, then the top to GDS, then the top's
 sign-off), so the run is resumed in the same clone, where the content
-stamps keep every finished stage. This record holds the first part.
+stamps keep every finished stage. This record holds the first two parts.
 
 1. Results So Far
 =================
@@ -55,9 +55,35 @@ stamps keep every finished stage. This record holds the first part.
   clean checkout in 1 hour 48 minutes (14:29 to 16:17, the RTL steps
   beside it).
 
-2. Not Yet Run
+2. Part 2
+=========
+
+The session of part 1 ended as the lane's hand-off finished, which stopped
+the run. Part 2 resumed it in the same clone at 16:54 UTC on December 28
+with the same command; the saved step status of part 1 was kept apart,
+since the target starts a new one.
+
+* The content stamps kept every lane stage: the lane build step took 1 s.
+  The four RTL steps ran again and passed (``scripts/mutant_proofs.sh``
+  339 s).
+* The lane's ``signoff run --release`` gave SIGNOFF PASS in 2243 s (30
+  checks passed; frozen, macros, antenna and levels not applicable; record
+  18 of 18 against ``runs/signoff.csv``), with every figure equal to the
+  recorded ones: setup +10.77 ps, hold +4.44 ps, 6.4385 mW, 97,894 um of
+  wire, 33,966 timed endpoints (``runs/excerpts/r37_lane_release.txt``).
+  The lane's two own checks after it passed (scan flush 42 s, utilization
+  2 s).
+* The top build started at 16:55 beside the lane's sign-off. Its stages
+  from synthesis through the fifteenth routed repair session came out bit
+  for bit as those of r34's build (MD5 of each saved netlist and database):
+  ``1_synth.v``, floorplan, power grid, global and detailed placement, the
+  clock tree, global routing (16:55 to 17:27), detailed routing (to 18:21)
+  and repair sessions 1 to 15 (18:23 to about 19:55). The run's pace
+  follows r34's, whose sessions 16 to 34 took about 2.7 hours more.
+
+3. Not Yet Run
 ==============
 
-The lane's sign-off (started at landing), the whole top build (about 5.3 hours at 14 threads in r34), the top's sign-off
-and the flat checks. No figure of the README comes from r37 yet, and the
-run's duration is not yet known.
+The top's repair sessions from 16 on, its finishing, GDS and hand-off, the
+top's sign-off and the flat checks. No figure of the README comes from the
+top of r37 yet, and the whole run's duration is not yet known.

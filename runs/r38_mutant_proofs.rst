@@ -79,18 +79,18 @@ both sides out of reset and a record read from row 4. The changed row gate
 3. Result
 =========
 
-``scripts/mutant_proofs.sh`` on the working tree that became the commit
-after 964877f, 446 s with three proofs at once (full output in
-``runs/excerpts/r38_mutant_proofs.txt``):
+``scripts/mutant_proofs.sh`` at commit 54beb2c, 434 s with three proofs at
+once (full output in ``runs/excerpts/r38_mutant_proofs.txt``; a run on the
+same files before the commit took 446 s with the same verdicts):
 
 =======  =====  ==========  ==================================================
 Level    No.    Verdict     Engine and time
 =======  =====  ==========  ==================================================
-lane     7      proved      k-induction, depth 8, 413 s
-lane     13     proved      PDR: handshake lemma 111 s, comparison 106 s
-top      18     proved      k-induction, depth 8: lemma 33 s, comparison 29 s
-top      100    proved      PDR, 48 s
-top      103    proved      PDR: handshake lemma 111 s, comparison 113 s
+lane     7      proved      k-induction, depth 8, 388 s
+lane     13     proved      PDR: handshake lemma 88 s, comparison 121 s
+top      18     proved      k-induction, depth 8: lemma 28 s, comparison 34 s
+top      100    proved      PDR, 50 s
+top      103    proved      PDR: handshake lemma 88 s, comparison 125 s
 =======  =====  ==========  ==================================================
 
 Six changed designs or rules fail as required, and the three cover runs

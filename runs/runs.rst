@@ -48,7 +48,9 @@ r34    top        routed          -3.4      -3.4       +16.6   0         -      
 r35    top        sign-off        +11.2     0          +5.0    0         0      4,515      SLVT twins into lane 0; PASS, recorded; flat met
 r34    lane       release         +10.8     0          +4.4    0         0      2,939      --release at c3d75f4; SIGNOFF PASS, r27 matched
 r36    top        release         +11.3     0          +5.0    0         0      4,515      clock SLVT twins: insertion met; release PASS
-r37    lane       GDS, views      -         -          -       -         -      -          clean checkout: r34's lane bit for bit, 1 h 48
+r37    lane       release         +10.8     0          +4.4    0         0      2,939      clean checkout: r34's lane bit for bit, 1 h 48;
+                                                                                             --release PASS, every figure as recorded
+r37    top        repair 15       -         -          -       -         -      -          clean checkout: r34's top stages bit for bit
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed signed-off layouts and built none: r16 to r18 those
@@ -84,7 +86,7 @@ r36    pictures without fill, clock trees,        top routed, core_clk, pin_clk 
                                                   (``runs/excerpts/r36_pictures.txt``); no other cell without
                                                   a load but the tree builder's balancing loads
                                                   (``runs/excerpts/r36_unloaded_cells.txt``)
-r38    equivalence proofs of the surviving       all five proved (lane 7 and top 18 for the first time, by
+r38    equivalence proofs of the surviving        all five proved (lane 7 and top 18 for the first time, by
        mutants                                    k-induction); six changed designs or rules fail
                                                   (``runs/r38_mutant_proofs.rst``,
                                                   ``runs/excerpts/r38_mutant_proofs.txt``)
