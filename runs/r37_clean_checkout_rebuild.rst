@@ -75,7 +75,8 @@ since the target starts a new one.
   2 s).
 * The top build started at 16:55 beside the lane's sign-off. Its stages
   from synthesis through the fifteenth routed repair session came out bit
-  for bit as those of r34's build (MD5 of each saved netlist and database):
+  for bit as those of r34's build (MD5 of each saved netlist and database;
+  later comparisons by ``scripts/compare_builds.py``, excerpts below):
   ``1_synth.v``, floorplan, power grid, global and detailed placement, the
   clock tree, global routing (16:55 to 17:27), detailed routing (to 18:21)
   and repair sessions 1 to 15 (18:23 to about 19:55). The run's pace

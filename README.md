@@ -132,17 +132,19 @@ r26, whose pictures stand (`doc/images/dvse_lane_r26_*.png`).
 The open items are these:
 
 * `make signoff` from a clean checkout on an empty build folder has not run
-  to its end. On this machine the lane takes about 1.6 hours at
+  to its end. On this machine the lane takes about 1.8 hours at
   8 threads, the top about 5.3 hours at 14 threads and each sign-off run
   about an hour, more than a working session. r34 built both levels from
   an empty build folder; r35 and r36 added their repair sessions to that
   build, and the release runs judged it. r37 (`runs/r37_clean_checkout_rebuild.rst`)
   runs `make signoff SIGNOFF_ARGS=--release` in a fresh clone of the
   release's flow on an empty build folder, resumed across sessions by the
-  content stamps: so far the RTL steps passed and the lane came out as
-  r34's in 1 hour 48 minutes (every stage database, netlist and view bit
-  for bit; SPEF and GDS but for their date fields); the lane's sign-off,
-  the top and the top's sign-off are still to run.
+  content stamps: so far the RTL steps passed, the lane came out as r34's
+  (every stage database, netlist and view bit for bit; SPEF and GDS but
+  for their date fields), the lane's release sign-off passed with every
+  figure as recorded (`runs/excerpts/r37_lane_release.txt`), and the top's
+  stages through repair session 15 came out as r34's bit for bit; the rest
+  of the top, its sign-off and the flat checks are still to run.
 * In r36 one core_clk buffer of the top
   (`clkbuf_2_0__f_core_root_regs_leaf_split15165`, BUFx12, behind two
   BUFx2 delay buffers) drives no load. Its leaf had one register, whose
@@ -236,6 +238,7 @@ off.
 | `python3 scripts/scan_description.py NETLIST TOP OUT` | each scan chain's ports, clock, length and flop order, as a plain table |
 | `scripts/layout_pictures.sh --level L --run NAME` | the routed picture without fill, a picture of each clock tree and, at the top, the global-route congestion map (`--self-test` gives it a clock net that the layout lacks, which must fail) |
 | `python3 scripts/gds_nodate_md5.py A.gds B.gds` | an MD5 of each GDS stream with its date fields cleared, to compare two streams of one layout |
+| `python3 scripts/compare_builds.py BUILD_A BUILD_B [LEVEL...]` | every stage netlist and database, the lane's final views and the hand-off files of BUILD_A compared with BUILD_B's (SPEF without its date line, GDS without its date fields); fails on any difference or missing file |
 | `UNLOADED_ODB=DB openroad -no_splash -no_init -exit scripts/unloaded_cells.tcl` | the standard cells of a database whose outputs drive no load |
 
 `build/` holds every result and is not committed.
