@@ -74,17 +74,20 @@ since the target starts a new one.
   The lane's two own checks after it passed (scan flush 42 s, utilization
   2 s).
 * The top build started at 16:55 beside the lane's sign-off. Its stages
-  from synthesis through the fifteenth routed repair session came out bit
-  for bit as those of r34's build (MD5 of each saved netlist and database;
-  later comparisons by ``scripts/compare_builds.py``, excerpts below):
-  ``1_synth.v``, floorplan, power grid, global and detailed placement, the
-  clock tree, global routing (16:55 to 17:27), detailed routing (to 18:21)
-  and repair sessions 1 to 15 (18:23 to about 19:55). The run's pace
-  follows r34's, whose sessions 16 to 34 took about 2.7 hours more.
+  from synthesis through the thirty-third routed repair session came out
+  bit for bit as those of r34's build: ``1_synth.v``, floorplan, power
+  grid, global and detailed placement, the clock tree, global routing
+  (16:55 to 17:27), detailed routing (to 18:21) and repair sessions 1 to 33
+  (18:23 to 21:51), 45 files in all, compared by
+  ``scripts/compare_builds.py`` (``runs/excerpts/r37_compare_top.txt``; the
+  lane's 59 files in ``runs/excerpts/r37_compare_lane.txt``). Session 34,
+  the last repair round's routing, was running at landing.
 
 3. Not Yet Run
 ==============
 
-The top's repair sessions from 16 on, its finishing, GDS and hand-off, the
-top's sign-off and the flat checks. No figure of the README comes from the
-top of r37 yet, and the whole run's duration is not yet known.
+The top's repair sessions from 34 on (its last routing and the three
+sessions of r35 and r36), its finishing, GDS and hand-off, the top's
+sign-off and the flat checks. No figure of the README comes from the top of
+r37 yet, and the whole run's duration is not yet known; it continues in the
+same clone.

@@ -143,8 +143,9 @@ The open items are these:
   (every stage database, netlist and view bit for bit; SPEF and GDS but
   for their date fields), the lane's release sign-off passed with every
   figure as recorded (`runs/excerpts/r37_lane_release.txt`), and the top's
-  stages through repair session 15 came out as r34's bit for bit; the rest
-  of the top, its sign-off and the flat checks are still to run.
+  stages through repair session 33 of 37 came out as r34's bit for bit
+  (`runs/excerpts/r37_compare_top.txt`); the rest of the top, its sign-off
+  and the flat checks are still to run.
 * In r36 one core_clk buffer of the top
   (`clkbuf_2_0__f_core_root_regs_leaf_split15165`, BUFx12, behind two
   BUFx2 delay buffers) drives no load. Its leaf had one register, whose
