@@ -858,9 +858,9 @@ surviving mutants                   five survive the benches at the two levels (
                                     apb_clk period, lane 7 with ``scan_en`` low
 four blocks in step                 the lanes of one block stop and restart on one edge, but
                                     nothing in the block aligns the four blocks (section 10)
-clean rebuild                       both levels were built from an empty build folder (r34),
-                                    but ``make signoff`` has not run from a clean checkout to
-                                    its end as one job (about 8 hours on the build machine)
+clean rebuild                       ``make signoff`` from a clean checkout takes about 9.5
+                                    hours on the build machine (r37, run in two parts, which
+                                    reproduced both levels bit for bit)
 unloaded clock buffer               in r36 one core_clk buffer of the top
                                     (``clkbuf_2_0__f_core_root_regs_leaf_split15165``,
                                     BUFx12, behind two BUFx2 delay buffers) drives no load:

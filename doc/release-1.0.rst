@@ -95,13 +95,12 @@ target but missed flat setup across both levels at SS (-38.4 ps on
 5. Known Limitations and Open Items
 ===================================
 
-* ``make signoff`` from a clean checkout on an empty build folder has not
-  been run to its end as one job: on this machine the lane takes about 1.6
-  hours, the top about 5.3 hours at 14 threads and the sign-off runs about
-  an hour each, more than a working session. r34 built both levels from an
-  empty build folder (the lane in 97 minutes at 8 threads, the top in
-  about 5.3 hours at 14 threads) without the sign-off runs; r35 and r36
-  added their sessions to that build, and their sign-off ran on it.
+* At the release, ``make signoff`` from a clean checkout on an empty build
+  folder had not run to its end as one job. Run r37 has since run it in a
+  fresh clone of the release's flow, in two parts resumed by the content
+  stamps (9 hours 28 minutes of running): every step passed, both levels
+  came out bit for bit as the release's builds, and both release sign-off
+  runs and the flat checks gave the release's figures.
 * Margins are thin: flat setup +5.8 ps and flat hold +4.8 ps, the
   top's hold +5.0 ps at FF, and core_clk insertion 592.2 ps against 600 ps.
 * The lane's timing view holds each input's setup check at one slew. The

@@ -50,7 +50,9 @@ r34    lane       release         +10.8     0          +4.4    0         0      
 r36    top        release         +11.3     0          +5.0    0         0      4,515      clock SLVT twins: insertion met; release PASS
 r37    lane       release         +10.8     0          +4.4    0         0      2,939      clean checkout: r34's lane bit for bit, 1 h 48;
                                                                                              --release PASS, every figure as recorded
-r37    top        repair 33       -         -          -       -         -      -          clean checkout: r34's top stages bit for bit
+r37    top        release         +11.3     0          +5.0    0         0      4,515      clean checkout: r36's top bit for bit;
+                                                                                             --release PASS, every figure as r36's;
+                                                                                             flat checks as r36's; 9 h 28 in all
 =====  =========  ==============  ========  =========  ======  ========  =====  =========  ==========================================
 
 The runs below analysed signed-off layouts and built none: r16 to r18 those

@@ -50,6 +50,16 @@ is listed at the end of this section; the release notes are
   +11.3 ps at SS and hold +5.0 ps at FF at the worst, DRC and LVS
   clean, 0.75% (VDD) and 0.95% (VSS) IR drop, and the hand-off views in `views/dvse_top` its
   own.
+* From a clean checkout (run r37, `runs/r37_clean_checkout_rebuild.rst`):
+  `make signoff SIGNOFF_ARGS=--release` in a fresh clone of the release's
+  flow on an empty build folder passed every step in 9 hours 28 minutes
+  of running (two parts, resumed by the content stamps). Both levels came
+  out bit for bit as the release's builds (the lane's 59 files and the
+  top's 74, stage databases, netlists, views and hand-off files, SPEF and
+  GDS without their dates; `scripts/compare_builds.py`), both sign-off
+  runs passed with `--release` with every figure as before, and the flat
+  checks gave the same lines (`runs/excerpts/r37_top_release.txt`,
+  `runs/excerpts/r37_flat_checks.txt`).
 * Across both levels (r36 with the lane of r34, `scripts/flat_check.sh` on the release sign-off folders):
   flat setup +5.8 ps at SS and flat hold +4.8 ps at FF, in every
   mode; core_clk insertion 592.2 ps at SS (limit 600), spread 67.6 ps at
@@ -131,21 +141,6 @@ r26, whose pictures stand (`doc/images/dvse_lane_r26_*.png`).
 
 The open items are these:
 
-* `make signoff` from a clean checkout on an empty build folder has not run
-  to its end. On this machine the lane takes about 1.8 hours at
-  8 threads, the top about 5.3 hours at 14 threads and each sign-off run
-  about an hour, more than a working session. r34 built both levels from
-  an empty build folder; r35 and r36 added their repair sessions to that
-  build, and the release runs judged it. r37 (`runs/r37_clean_checkout_rebuild.rst`)
-  runs `make signoff SIGNOFF_ARGS=--release` in a fresh clone of the
-  release's flow on an empty build folder, resumed across sessions by the
-  content stamps: so far the RTL steps passed, the lane came out as r34's
-  (every stage database, netlist and view bit for bit; SPEF and GDS but
-  for their date fields), the lane's release sign-off passed with every
-  figure as recorded (`runs/excerpts/r37_lane_release.txt`), and the top's
-  stages through repair session 33 of 37 came out as r34's bit for bit
-  (`runs/excerpts/r37_compare_top.txt`); the rest of the top, its sign-off
-  and the flat checks are still to run.
 * In r36 one core_clk buffer of the top
   (`clkbuf_2_0__f_core_root_regs_leaf_split15165`, BUFx12, behind two
   BUFx2 delay buffers) drives no load. Its leaf had one register, whose
@@ -187,8 +182,8 @@ The open items are these:
   written, touching the inputs of the lane's final views, picture and
   hand-off files wrote none of them again, and a changed picture script
   wrote the picture alone again. The top's rules were read in the make
-  database, not run.
-  Run r37 rebuilds the release's flow, which has the date rules.
+  database, not run. Run r37 rebuilt the release's flow, which has the
+  date rules.
 * Five mutants survive the benches at the two levels (lane 7 and 13, top
   18, 100 and 103), and the sign-off command's own proof does not decide
   them, so they stay survivors in its counts. `scripts/mutant_proofs.sh`
