@@ -12,9 +12,9 @@ linked to an empty folder, running::
 
 at the Makefile's pinned thread counts (8 for the lane, 14 for the top). It
 started at 14:29 UTC. A working session is shorter than the whole run
-(about 8 hours: the lane to GDS, then the top to GDS, then the top's
-sign-off), so the run is resumed in the same clone, where the content
-stamps keep every finished stage. It ran in two parts and passed every
+(about 9.5 hours: the lane to GDS, then the top to GDS, then the top's
+sign-off), so the run was resumed in the same clone, where the content
+stamps kept every finished stage. It ran in two parts and passed every
 step: both levels give SIGNOFF PASS with ``--release``, every stage, view
 and hand-off file of both levels is bit for bit that of the release's
 builds, and every figure of the README came out again.
