@@ -57,7 +57,7 @@ r37    top        release         +11.3     0          +5.0    0         0      
 
 The runs below analysed signed-off layouts and built none: r16 to r18 those
 of r15 (top) and r09 (lane), and the r33 entry the top of r33 with the lane
-of r26. r38 analysed the frozen RTL.
+of r26. r38 analysed the frozen RTL, and r40 the release layouts (top r36, lane r34).
 
 =====  =========================================  ==============================================================
 Run    Analysis                                   Decided
@@ -92,4 +92,6 @@ r38    equivalence proofs of the surviving        all five proved (lane 7 and to
        mutants                                    k-induction); six changed designs or rules fail
                                                   (``runs/r38_mutant_proofs.rst``,
                                                   ``runs/excerpts/r38_mutant_proofs.txt``)
+r40    repair extraction against sign-off's       0.00 ps on the worst 100 endpoints of top r36 and lane r34,
+                                                  SS setup and FF hold (``runs/r40_correlation.rst``)
 =====  =========================================  ==============================================================

@@ -109,7 +109,7 @@ run that gave it.
 | apb_clk skew, SS / FF | 100 ps | 10.1 ps / 9.7 ps (r33: 2.7 / 3.3 ps) | r36, `scripts/flat_check.sh clocks` |
 | Flat setup across both levels, SS, lockstep / freerun | 0 ps | +5.8 ps / +5.8 ps; r34: -3.4 ps (`vec_rst` into lane 0); r33: -38.4 / -18.2 ps | r36, `scripts/flat_check.sh timing` |
 | Flat hold across both levels, every mode, FF | 0 ps | +4.8 ps, shift with the lane mux legs' first stages excepted by proof (`scripts/mux_scan_proof.sh`; r32 without it: shift -22.1 ps) | r36, `scripts/flat_check.sh timing` |
-| Routed repair's extraction against sign-off's, worst 100 endpoints | informative | 0.00 ps on every endpoint, both levels, SS and FF | r15 and r09 layouts, `scripts/eco_correlation.tcl` |
+| Routed repair's extraction against sign-off's, worst 100 endpoints | informative | 0.00 ps on every endpoint, both levels, SS and FF (also on the r15 and r09 layouts) | r40 on the release layouts, `scripts/eco_correlation.tcl` |
 | Top DRC, LVS | clean | clean | r11 to r36 |
 | Top static IR drop | 2% | 0.75% (VDD) and 0.95% (VSS) (r33: 0.86%) | r36 |
 | Top power, workload | informative | 181.1 mW (r33: 180.7 mW) | r36 |
