@@ -236,5 +236,6 @@ off.
 | `python3 scripts/gds_nodate_md5.py A.gds B.gds` | an MD5 of each GDS stream with its date fields cleared, to compare two streams of one layout |
 | `python3 scripts/compare_builds.py BUILD_A BUILD_B [LEVEL...]` | every stage netlist and database, the lane's final views and the hand-off files of BUILD_A compared with BUILD_B's (SPEF without its date line, GDS without its date fields); fails on any difference or missing file |
 | `UNLOADED_ODB=DB openroad -no_splash -no_init -exit scripts/unloaded_cells.tcl` | the standard cells of a database whose outputs drive no load |
+| `openroad -exit -no_splash scripts/eco_correlation.tcl`, with the flow's variables and `MODE`, `CORNER`, `DB`, `SIGNOFF_SPEF` and `OUT` set as in `runs/r40_correlation.rst` | a routed level's slack on the repair's own extraction against sign-off's parasitics, worst 100 endpoints of each |
 
 `build/` holds every result and is not committed.
