@@ -856,6 +856,9 @@ surviving mutants                   five survive the benches at the two levels (
                                     input rules of Dahlonega-VSE Specification, section
                                     15: top 18 for at least 3 core_clk edges in each
                                     apb_clk period, lane 7 with ``scan_en`` low
+stuck-at coverage                   99.38% in the lane, 66.13% on the top's own cells (r39,
+                                    own generator, full-scan capture model); the SRAMs have
+                                    no test access and hold a quarter of the top's faults
 four blocks in step                 the lanes of one block stop and restart on one edge, but
                                     nothing in the block aligns the four blocks (section 10)
 clean rebuild                       ``make signoff`` from a clean checkout takes about 9.5

@@ -117,7 +117,9 @@ target but missed flat setup across both levels at SS (-38.4 ps on
 * Two surviving mutants (lane 7, top 18) rest on timing and are argued in
   the Dahlonega-VSE Specification, section 15, not proved.
 * The SRAMs have a typical-only, abstract model; SRAM paths, power and
-  drop are estimates. No ATPG tool is on the machine, so there is no
-  stuck-at coverage figure.
+  drop are estimates. No ATPG tool is on the machine, so there was no
+  stuck-at coverage figure at the release. Run r39 has since given one
+  from the project's own generator (lane 99.38%, the top's own cells
+  66.13%), with a few faults left undecided.
 * The lane's final views, pictures and hand-off files follow their inputs'
   dates, so a new checkout over a kept build folder writes them again.

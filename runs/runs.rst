@@ -57,7 +57,8 @@ r37    top        release         +11.3     0          +5.0    0         0      
 
 The runs below analysed signed-off layouts and built none: r16 to r18 those
 of r15 (top) and r09 (lane), and the r33 entry the top of r33 with the lane
-of r26. r38 analysed the frozen RTL, and r40 the release layouts (top r36, lane r34).
+of r26. r38 analysed the frozen RTL, and r39 and r40 the release layouts (top r36,
+lane r34).
 
 =====  =========================================  ==============================================================
 Run    Analysis                                   Decided
@@ -92,6 +93,9 @@ r38    equivalence proofs of the surviving        all five proved (lane 7 and to
        mutants                                    k-induction); six changed designs or rules fail
                                                   (``runs/r38_mutant_proofs.rst``,
                                                   ``runs/excerpts/r38_mutant_proofs.txt``)
+r39    stuck-at coverage, own generator           lane 99.38%, top own cells 66.13% (SRAM pins, left-out
+                                                  flops); fails on 13 aborted, 1 unverified fault classes
+                                                  (``runs/r39_stuck_at.rst``)
 r40    repair extraction against sign-off's       0.00 ps on the worst 100 endpoints of top r36 and lane r34,
                                                   SS setup and FF hold (``runs/r40_correlation.rst``)
 =====  =========================================  ==============================================================
