@@ -212,7 +212,7 @@ The open items are these:
 ## Tools
 
 The flow needs Yosys (with read_slang), OpenROAD, OpenSTA, KLayout, Verilator,
-Icarus Verilog, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts in
+Icarus Verilog, Python 3.11, g++ with the Z3 library (for `scripts/stuck_at.sh`) and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`. Sign-off uses the installed `signoff` command,
 configured in `signoff/` for each level; only its SIGNOFF PASS counts as signed
 off.
