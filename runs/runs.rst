@@ -94,7 +94,7 @@ r38    equivalence proofs of the surviving        all five proved (lane 7 and to
                                                   (``runs/r38_mutant_proofs.rst``,
                                                   ``runs/excerpts/r38_mutant_proofs.txt``)
 r39    stuck-at coverage, own generator           lane 99.38%, top own cells 66.13% (SRAM pins, left-out
-                                                  flops); fails on 13 aborted, 1 unverified fault classes
+                                                  flops); fails on 11 top fault classes aborted
                                                   (``runs/r39_stuck_at.rst``)
 r40    repair extraction against sign-off's       0.00 ps on the worst 100 endpoints of top r36 and lane r34,
                                                   SS setup and FF hold (``runs/r40_correlation.rst``)

@@ -342,8 +342,8 @@ struct Propagator {
         return stamp[net] == current ? faulty[net] : batch.good[net];
     }
 
-    // Returns the detecting bits and the net that showed them
-    Word run(const Batch &batch, const Fault &fault, int &observed_net) {
+    // Returns the detecting bits within mask and the net that showed them
+    Word run(const Batch &batch, const Fault &fault, int &observed_net, Word mask) {
         current++;
         int lowest = model.levels, highest = -1;
         auto change = [&](int net, Pair result) -> Word {
@@ -352,7 +352,7 @@ struct Propagator {
             faulty[net] = result;
             stamp[net] = current;
             if (model.observe[net] & (OBSERVE_PO | OBSERVE_CAPTURE)) {
-                Word seen = (good.one & result.zero) | (good.zero & result.one);
+                Word seen = ((good.one & result.zero) | (good.zero & result.one)) & mask;
                 if (seen) {
                     observed_net = net;
                     return seen;
@@ -432,7 +432,7 @@ static int drop_faults(Model &model, std::vector<int> &open, const std::vector<W
                 if (j >= open.size()) return;
                 for (size_t e = std::min(open.size(), j + 64); j < e; j++) {
                     int net = -1;
-                    seen[j] = workers[t].run(batch, model.faults[open[j]], net) & mask;
+                    seen[j] = workers[t].run(batch, model.faults[open[j]], net, mask);
                     where[j] = net;
                 }
             }

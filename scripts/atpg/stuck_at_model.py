@@ -1115,8 +1115,10 @@ def report(arguments):
     with open(os.path.join(arguments.out, "summary.txt"), "w") as handle:
         handle.write(text)
     print(text, end="")
-    bad = counts["faults"]["unverified"] + counts["faults"]["undetected"]
-    return 1 if bad else 0
+    # A time-out or an unconfirmed pattern leaves the fault undecided
+    undecided = sum(counts["faults"][name] for name in ("aborted", "unverified", "undetected"))
+    print(f"report: {'FAIL' if undecided else 'PASS'}, {undecided} faults undecided")
+    return 1 if undecided else 0
 
 
 def compare(arguments):

@@ -122,7 +122,7 @@ run that gave it.
 | Scan chains, lane / top own | 1,200 flops or fewer | 5 of 606 to 1,182 / 8 of 29 to 909 flops; 4 / 14 flops left out, all clock mux or reset synchronizer flops | r36, `scripts/scan_description.py` |
 | Scan flush with SDF, SS and FF | every chain | lane 5 of 5, top 8 of 8 own at both corners | r36, `scripts/layout_analyses.sh` |
 | Top hold buffers by class | informative | 11,338: SRAM data 953, lane boundary 329, shift 6,155, other 3,901; 333 uW, 4.3% of the top's own cells (r33: 10,950) | r36, `scripts/hold_buffers.sh` |
-| Stuck-at coverage, own generator (no ATPG tool on the machine; `fault-dft` could not serve) | informative | lane 99.38% (test coverage 99.92%); top own cells 66.13%, set by SRAM pins without test access (24% of faults) and flops left out of the chains (10%); run fails with 1 and 12 fault classes aborted at the SAT limit and 1 class unverified at the top | r39, `scripts/stuck_at.sh` |
+| Stuck-at coverage, own generator (no ATPG tool on the machine; `fault-dft` could not serve) | informative | lane 99.38% (test coverage 99.92%); top own cells 66.13%, set by SRAM pins without test access (24% of faults) and flops left out of the chains (10%); run fails on 11 top fault classes (24 faults) aborted at the 60 s SAT limit | r39, `scripts/stuck_at.sh` |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
 | Mutants caught, lane / top | 85% (control 70%) | 93.3% and 100% / 96.7% and 90% | `signoff run --only mutants` on the frozen RTL, lane testbench added |
 | Surviving mutants proved equivalent | informative | 5 of 5 (lane 7 and 13, top 18, 100 and 103), with 4 changed designs that fail the same proofs | r38, `scripts/mutant_proofs.sh` |
@@ -157,10 +157,10 @@ The open items are these:
   without a load are the tree builder's balancing loads (`clkload*`), as
   are all 212 in the lane (`scripts/unloaded_cells.tcl`,
   `runs/excerpts/r36_unloaded_cells.txt`).
-* The stuck-at run (r39, `runs/r39_stuck_at.rst`) does not pass: faults
-  of 1 class in the lane and 12 at the top reach its 60 s SAT limit, which
-  is wall-clock and so varies with load, and at the top one class gets a
-  SAT pattern that its own simulation does not confirm (cause not found).
+* The stuck-at run (r39, `runs/r39_stuck_at.rst`) does not pass: 24
+  faults in 11 classes at the top (test clock mux inverters, the stall
+  controller's reset synchronizer, wide buffered nets) reach its 60 s SAT
+  limit, which is wall-clock and so varies with load; the lane has none.
   The top's 66% is a lower bound, since the reset synchronizers' settled
   values are taken as unknown.
 * Margins are thin: flat setup +5.8 ps at SS and flat hold +4.8 ps
