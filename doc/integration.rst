@@ -359,9 +359,12 @@ shift      ``scan_mode`` = 1      scan_clk    scan_clk only                     
 =========  =====================  ==========  =====================================  ========================
 
 apb_clk, pin_clk and core_clk are asynchronous to each other. In lockstep the
-block plays one row per core_clk cycle at 4:1 compression, and in freerun one
-row per pin_clk cycle while the stream keeps up (Dahlonega-VSE
-Specification, section 2.4).
+block plays one row per core_clk cycle at 4:1 compression only for streams in
+which each LITERAL has a count of 1 and follows a REPEAT, ALTERNATE or FLUSH of
+5 rows or more, and for streams of those commands alone. The other groups
+that Dahlonega-VSE Specification, section 2.4 lists play at 700 to 934 rows per
+1,000 core_clk cycles, even at more than 4:1. In freerun the block plays one
+row per pin_clk cycle while the stream keeps up.
 
 5.2 Mode Change
 ---------------
@@ -386,7 +389,8 @@ below.
 
 After ``mode_done`` traffic goes on in the new mode. After ``mode_abort``
 the block is in lockstep with ``CONTROL.mode`` = 0 and its datapath has been
-reset. Software then reads ``LOST_ROWS`` (rows decoded but not played), waits
+reset. Software then reads ``LOST_ROWS`` (rows written to the banks and not
+yet popped by the lanes at the abort), waits
 for ``STATUS.ready``, programs the lane registers again and restarts the test
 stream.
 

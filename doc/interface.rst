@@ -162,8 +162,9 @@ Address       Name          Access  Reset        Description
 0x0010        IRQ_ENABLE    RW      0x00000000   interrupt enables
 0x0014        ROW_COUNT     RO      0x00000000   rows pushed to the lanes since the datapath
                                                  reset, 32-bit wrapping
-0x0018        LOST_ROWS     RO      0x00000000   rows decoded but not played at the last
-                                                 mode-change abort, bits 9:0
+0x0018        LOST_ROWS     RO      0x00000000   rows written to the banks and not yet
+                                                 popped by the lanes at the last mode-change
+                                                 abort, bits 9:0
 0x0020        LOG_COUNT     RO      0x00000000   records held, 0 to 256
 0x0024        LOG_OVERFLOW  RO      0x00000000   records not written because the log was
                                                  full, 16-bit saturating
@@ -275,8 +276,8 @@ pending and ``cfg_ack`` low. In lockstep a write takes effect at C0+4, and
 most 5 lane_clk_free cycles and 3 core_clk cycles, plus one cycle of each clock
 for synchronizer phase (about 11 ns). ``cfg_rdata`` is defined only for reads.
 After a datapath reset the lane takes no request until its core side has left
-reset, which is 3 core_clk edges after ``lane_rst`` falls in lockstep. A
-request made earlier waits and is not lost.
+reset, which is 3 core_clk edges after ``lane_rst`` falls in lockstep, and a
+waiting request is taken at the next edge. A request made earlier is not lost.
 
 When ``cfg_ack`` has not arrived 256 core_clk cycles after ``cfg_req`` rose,
 the APB access ends with PSLVERR. The request stays pending in the lane, which
@@ -301,9 +302,10 @@ Index        Name              Access  Reset   Description
 0x03         DEN_OVR_VAL       RW      0       bit p is the drive enable of pin p when
                                                overridden
 0x04         EXPECT_DELAY      RW      1       bits 4:0, written values clamp to 1 to
-                                               ``EXPECT_DEPTH`` (24), written only while
-                                               idle
-0x05         COMPARE_CTRL      RW      1       bit 0 = compare enable
+                                               ``EXPECT_DEPTH`` (24), written only as
+                                               Dahlonega-VSE Specification, section 4.4
+                                               allows
+0x05         COMPARE_CTRL      RW      1       bit 0 = compare enable, bits 31:1 read 0
 0x06         COUNTER_CLEAR     WO              any write clears FAIL_COUNT0 to 31 and
                                                RECORD_DROPS
 0x07         RECORD_DROPS      RO      0       bits 15:0, records dropped, saturating
@@ -340,12 +342,13 @@ apb_prdata        = 1, ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. While the CSR
                   all accesses end with PSLVERR, and while the datapath is in reset a lane
                   access ends with PSLVERR. Top registers answer normally during
                   ``pin_rst_n`` alone.
-irq               0 while ``core_rst_n`` is low and after it, since ``IRQ_ENABLE`` is 0. After
-                  ``apb_rst_n`` alone it follows ``IRQ_STATUS`` again once the slave is
-                  released.
+irq               0 from the third apb_clk edge after ``core_rst_n`` asserts, and after the
+                  release, since ``IRQ_ENABLE`` is 0. ``apb_rst_n`` does not affect it.
 pin_valid         0 from the first lane_clk_free edge after the datapath reset asserts until the
                   first row is played, in both modes. In freerun that is the first edge after
-                  the muxes reopen. While lane_clk_free is stopped it holds its last value.
+                  the muxes reopen. While lane_clk_free is stopped it holds its last value, so
+                  the board ignores it from a datapath reset until it reads 0, which comes
+                  within 4 pin_clk cycles after ``pin_rst_n`` is released in freerun.
 pin_drive,        0 (pins not driven) from the third lane_clk edge with ``lane_rst`` high until
 pin_drive_en      the first valid row reaches the output register
 ================  ==============================================================================
@@ -383,9 +386,8 @@ stalled                          lane_clk_free
 lane access while the lane's     ends with PSLVERR after 256 core_clk cycles, completes in the lane
 clock is stopped                 when its clock runs again (section 5.1)
 lane register write during       takes effect at one lane_clk_free edge. Which row is the first
-traffic                          to use the new value is free. ``EXPECT_DELAY`` is written only
-                                 while idle, because a change with rows in flight can drop or
-                                 repeat compares.
+traffic                          to use the new value is free. ``EXPECT_DELAY`` is written as
+                                 Dahlonega-VSE Specification, section 4.4 requires.
 COUNTER_CLEAR and a fail at one  the clear wins, and that fail is not counted
 lane_clk_free edge
 IRQ_STATUS clear and an event    the bit stays set
@@ -397,7 +399,9 @@ cycle after a reset ends         ready
 APB access in the first cycle    after ``apb_rst_n`` or ``core_rst_n``, an access whose setup phase
 after a reset ends               is at the first or second apb_clk edge after the release ends with
                                  PSLVERR and no effect. One at the third edge is served, unless
-                                 ``core_rst_n`` rose within about 3 core_clk cycles before it, and
-                                 from the fourth edge on all are served. Lane registers answer
-                                 without error once ``STATUS.ready`` is 1.
+                                 the last of ``apb_rst_n`` and ``core_rst_n`` rose within 3
+                                 core_clk cycles before the first apb_clk edge after it, and then
+                                 it may end with PSLVERR and no effect. From the fourth edge on
+                                 all are served. Lane registers answer without error once
+                                 ``STATUS.ready`` is 1.
 ===============================  ==================================================================

@@ -95,6 +95,12 @@ target but missed flat setup across both levels at SS (-38.4 ps on
 5. Known Limitations and Open Items
 ===================================
 
+* The released decoder plays one row per core_clk cycle at 4:1 in lockstep
+  only where each LITERAL has a count of 1 and follows a REPEAT, ALTERNATE
+  or FLUSH of 5 rows or more, and for streams of those commands alone.
+  Other stream shapes play at 700 to 934 rows per 1,000 cycles
+  (Dahlonega-VSE Specification, section 2.4). The release's benches
+  measured the first kind alone.
 * At the release, ``make signoff`` from a clean checkout on an empty build
   folder had not run to its end as one job. Run r37 has since run it in a
   fresh clone of the release's flow, in two parts resumed by the content

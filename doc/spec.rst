@@ -139,7 +139,9 @@ The decoder handles three malformed cases, and each sets
 that the block is idle (decoder without a command in progress, bank fill 0 and
 every row read from the banks popped by the lanes), ``IRQ_STATUS.test_done`` is
 set. In lockstep this happens at the edge that pops the last row from the lane
-FIFOs.
+FIFOs. The compares of the last rows follow it by up to ``EXPECT_DELAY`` + 2
+lane_clk_free cycles, and their records reach the log after that (section 4.5).
+A datapath reset cancels a ``test_done`` that is still pending.
 
 When the lane clock stops, the last two rows popped stay in the lane's drive
 pipeline (section 4.2), and N rows popped put N - 2 rows on the pins. A test
@@ -151,15 +153,54 @@ and the compare.
 
 Compression is the number of expanded row bits over all stream bits, headers
 included. At 256 stream bits per core_clk cycle, one row per cycle needs 4:1.
-LITERAL 1 followed by REPEAT 5, and LITERAL 1 followed by ALTERNATE 5, are both
-six beats for six rows (4:1), and the block plays such streams at one row per
-core_clk cycle in lockstep. The decoder fills each slice's assembly register
-from literal beats while earlier rows play, and takes the next header while it
-emits rows, to reach this rate. A REPEAT, ALTERNATE or FLUSH header waits in
-the ingest buffer while a command is running. Below 4:1 the lane clock stalls,
-and a stream of LITERAL n commands alone gives n / (4n + 1) rows per cycle. In
-freerun the block plays one row per pin_clk cycle (about 711 rows per 1,000
-core_clk cycles) while the stream keeps up.
+
+The decoder holds one running command (REPEAT, ALTERNATE or FLUSH), one literal
+row being assembled and one completed literal row waiting to be emitted. It
+emits at most one row per cycle, a row of the running command first and the
+waiting literal row otherwise. It takes beats from the ingest buffer by the
+rules below.
+
+* A LITERAL header, and any header with a count of 0, is taken at once.
+* The second to fourth beats of a literal row are taken at once. The first
+  beat of a row is taken only while no completed row waits, or in the cycle
+  that emits the waiting row.
+* A REPEAT, ALTERNATE or FLUSH header is taken only in a cycle in which the
+  running command, if any, emits its last row and the waiting literal row, if
+  any, is emitted.
+
+A command taken at one edge emits its first row in the next cycle, and so does
+a literal row completed at one edge when no command runs. One row per cycle at
+4:1 is therefore reached only by streams in which each LITERAL has a count of 1
+and follows a REPEAT, ALTERNATE or FLUSH of 5 rows or more, and by streams of
+those commands alone. LITERAL 1 followed by REPEAT 5, and LITERAL 1 followed by
+ALTERNATE 5, are both six beats for six rows (4:1) and play at one row per
+core_clk cycle in lockstep. Other streams play more slowly, even at more than
+4:1, as listed below for groups of commands repeated with ``s_axis_tvalid``
+held high in lockstep. Each further row of a literal costs about 3 cycles, and
+a command of fewer than 5 rows before a literal costs the cycles that it lacks.
+
+========================================  =====  ====  ===========  ==========
+Group                                     Beats  Rows  Compression  Rows per
+                                                                    1,000
+                                                                    cycles
+========================================  =====  ====  ===========  ==========
+LITERAL 1 + REPEAT 5                      6      6     4:1          1,000
+LITERAL 1 + REPEAT 2 + ALTERNATE 5        7      8     4.6:1        1,000
+REPEAT 1, REPEAT 5 or ALTERNATE 1 alone   1      1-5   4:1 to 20:1  1,000
+LITERAL 2 + REPEAT 8                      10     10    4:1          769
+LITERAL 1 + REPEAT 2 + ALTERNATE 4        7      7     4:1          875
+LITERAL 1 + REPEAT 3 + ALTERNATE 3        7      7     4:1          777
+LITERAL 1 + REPEAT 4 + ALTERNATE 2        7      7     4:1          700
+LITERAL 1 + ALTERNATE 1 + LITERAL 1 +     12     12    4:1          748
+ALTERNATE 9
+LITERAL 2 + REPEAT 12                     10     14    5.6:1        823
+LITERAL 2 + REPEAT 40                     10     42    16.8:1       934
+LITERAL 3 + REPEAT 40                     14     43    12.3:1       880
+========================================  =====  ====  ===========  ==========
+
+Below 4:1 the lane clock stalls, and a stream of LITERAL n commands alone gives
+n / (4n + 1) rows per cycle. In freerun the block plays one row per pin_clk
+cycle (about 711 rows per 1,000 core_clk cycles) while the stream keeps up.
 
 3. Vector Banks and Row Pipeline
 ================================
@@ -204,6 +245,9 @@ row popped from the lane FIFOs                      7         4th pin_clk edge
 row in the lane output register                     9         pop + 2 pin_clk edges
 ``pin_valid`` = 1                                   after 9   after that edge
 ==================================================  ========  ============================
+
+The last two rows assume that the next two rows pop on the two edges that
+follow. Otherwise a row moves on with the later pops (section 4.2).
 
 The following rows of a command leave at one per core_clk cycle in lockstep and
 one per pin_clk cycle in freerun. A LITERAL 1 whose header is accepted at edge
@@ -310,7 +354,8 @@ asserts, in both modes, because ``lane_rst`` asserts with the reset (section
 8.1). In freerun the reset stops lane_clk_free, and that edge is the first one
 after the muxes reopen. While lane_clk_free is stopped (a datapath reset in
 freerun, or a stopped pin_clk), ``pin_valid`` holds its last value. The board
-must therefore ignore ``pin_valid`` while it holds ``pin_rst_n`` low.
+must therefore ignore ``pin_valid`` from a datapath reset until it reads 0,
+which comes within 4 pin_clk cycles after ``pin_rst_n`` is released in freerun.
 
 4.4 Capture and Compare
 -----------------------
@@ -339,7 +384,8 @@ where valid, expect and mask are those of row k, captured is the capture
 register and compare_enable is ``COMPARE_CTRL[0]``. A row held during a stall
 is compared once, because the delay line takes it with valid = 0 after its
 first cycle. A change of ``EXPECT_DELAY`` with rows in flight can drop or
-repeat compares, so it is written only while the block is idle.
+repeat compares, so it is written only while the block is idle, and at least
+``EXPECT_DELAY`` lane_clk_free cycles after ``STATUS.idle`` reads 1.
 
 4.5 Fail Counters and Records
 -----------------------------
@@ -623,9 +669,9 @@ muxes and holds the datapath reset until all nine muxes have reported leg 0 for
 keeps ``STATUS.mode_busy`` high for at most 256 + 256 + 25 core_clk cycles. The
 block ends in lockstep with ``CONTROL.mode`` = 0, ``STATUS.mode_busy`` falls
 and ``IRQ_STATUS.mode_abort`` is set. ``LOST_ROWS`` then holds the rows that
-had been decoded but not played at the abort (bank fill plus lane FIFO
-occupancy, as bank control sees them). ``STATUS.forced`` is 1 while the abort
-is in progress.
+had been written to the banks and not yet popped by the lanes at the abort.
+Rows still in the decoder and in the lanes' drive pipelines are lost as well
+and are not counted. ``STATUS.forced`` is 1 while the abort is in progress.
 
 9.2 Forced Clocks
 -----------------
@@ -656,6 +702,8 @@ skew in each domain               100 ps or less across the hierarchy, lane_clk 
 core_clk insertion delay          600 ps or less to any flop or SRAM pin, through the lane
                                   muxes and gates
 throughput                        1,000 rows per 1,000 core_clk cycles in lockstep at 4:1
+                                  for the stream shapes that section 2.4 names, and the
+                                  figures of its table for the others
 drive latency                     4 lane cycles or less from FIFO read to the north port
 stall decision                    one cycle to all eight stall gates in both functional modes
 mux switch pulse                  400 ps or more on lane_clk (45% of 888.9 ps)
