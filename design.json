@@ -84,7 +84,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=literal_only_rate",
+      "+test=lockstep_rates",
       "+test=freerun_throughput",
       "+test=stream_commands",
       "+test=flush_end_of_test",

@@ -80,7 +80,7 @@
     "instance": "dut.u_lane_0",
     "plusargs": [
       "+test=workload",
-      "+test=literal_only_rate",
+      "+test=lockstep_rates",
       "+test=freerun_throughput",
       "+test=stream_commands",
       "+test=flush_end_of_test",

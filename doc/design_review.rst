@@ -22,11 +22,12 @@ DR-1   high    With the counts crossing two-flop             In lockstep the cou
                rows, giving 889 rows per 1,000 cycles (727   held 4 cycles from the read decision to the
                with three flops).                            next decision that reuses it. Freerun keeps
                                                              Gray synchronizers, 9.4 ns against 10 ns.
-DR-2   high    LITERAL 1 then ALTERNATE 5 at 4:1: the next   One assembly register per slice, filled       workload
-               literal would overwrite the second-last row   while earlier rows play, and the next header
-               still being played, so the decoder waits and  taken during emission.
-               reaches 750 rows per 1,000 cycles.
-DR-3   medium  A figure counted per lane cycle is 1,000      The figure counts rows at the pins per 1,000  workload, literal_only_rate
+DR-2   high    LITERAL 1 then ALTERNATE 5 at 4:1: the next   One assembly register per slice, filled       workload, lockstep_rates
+               literal would overwrite the second-last row   while earlier rows play, and a LITERAL
+               still being played, so the decoder waits and  header taken during emission. Other shapes
+               reaches 750 rows per 1,000 cycles.            at 4:1 stay below one row per cycle
+                                                             (Dahlonega-VSE Specification, section 2.4).
+DR-3   medium  A figure counted per lane cycle is 1,000      The figure counts rows at the pins per 1,000  workload, lockstep_rates
                even with stalls, and compression counted     core_clk cycles, and compression counts all
                without headers makes LITERAL 1 then REPEAT   stream bits.
                3 look like 4:1 (6 beats, 4 rows).

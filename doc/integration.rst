@@ -362,7 +362,7 @@ apb_clk, pin_clk and core_clk are asynchronous to each other. In lockstep the
 block plays one row per core_clk cycle at 4:1 compression only for streams in
 which each LITERAL has a count of 1 and follows a REPEAT, ALTERNATE or FLUSH of
 5 rows or more, and for streams of those commands alone. The other groups
-that Dahlonega-VSE Specification, section 2.4 lists play at 700 to 934 rows per
+that Dahlonega-VSE Specification, section 2.4 lists play at 700 to 933 rows per
 1,000 core_clk cycles, even at more than 4:1. In freerun the block plays one
 row per pin_clk cycle while the stream keeps up.
 

@@ -98,7 +98,7 @@ target but missed flat setup across both levels at SS (-38.4 ps on
 * The released decoder plays one row per core_clk cycle at 4:1 in lockstep
   only where each LITERAL has a count of 1 and follows a REPEAT, ALTERNATE
   or FLUSH of 5 rows or more, and for streams of those commands alone.
-  Other stream shapes play at 700 to 934 rows per 1,000 cycles
+  Other stream shapes play at 700 to 933 rows per 1,000 cycles
   (Dahlonega-VSE Specification, section 2.4). The release's benches
   measured the first kind alone.
 * At the release, ``make signoff`` from a clean checkout on an empty build

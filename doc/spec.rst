@@ -175,28 +175,30 @@ and follows a REPEAT, ALTERNATE or FLUSH of 5 rows or more, and by streams of
 those commands alone. LITERAL 1 followed by REPEAT 5, and LITERAL 1 followed by
 ALTERNATE 5, are both six beats for six rows (4:1) and play at one row per
 core_clk cycle in lockstep. Other streams play more slowly, even at more than
-4:1, as listed below for groups of commands repeated with ``s_axis_tvalid``
-held high in lockstep. Each further row of a literal costs about 3 cycles, and
-a command of fewer than 5 rows before a literal costs the cycles that it lacks.
+4:1. Each further row of a literal costs about 3 cycles, and a command of fewer
+than 5 rows before a literal costs the cycles that it lacks. The groups below
+are repeated with ``s_axis_tvalid`` held high in lockstep. The rate is the
+steady one, rows over cycles for one group, and the figure of run
+``lockstep_rates`` counts rows at the pins over a window of 1,000 core_clk
+cycles, so it lies within a few rows of it depending on where the window starts.
 
-========================================  =====  ====  ===========  ==========
+========================================  =====  ====  ===========  ==============
 Group                                     Beats  Rows  Compression  Rows per
-                                                                    1,000
-                                                                    cycles
-========================================  =====  ====  ===========  ==========
+                                                                    1,000 cycles
+========================================  =====  ====  ===========  ==============
 LITERAL 1 + REPEAT 5                      6      6     4:1          1,000
 LITERAL 1 + REPEAT 2 + ALTERNATE 5        7      8     4.6:1        1,000
 REPEAT 1, REPEAT 5 or ALTERNATE 1 alone   1      1-5   4:1 to 20:1  1,000
-LITERAL 2 + REPEAT 8                      10     10    4:1          769
-LITERAL 1 + REPEAT 2 + ALTERNATE 4        7      7     4:1          875
-LITERAL 1 + REPEAT 3 + ALTERNATE 3        7      7     4:1          777
-LITERAL 1 + REPEAT 4 + ALTERNATE 2        7      7     4:1          700
-LITERAL 1 + ALTERNATE 1 + LITERAL 1 +     12     12    4:1          748
+LITERAL 1 + REPEAT 2 + ALTERNATE 4        7      7     4:1          875 (7 in 8)
+LITERAL 3 + REPEAT 40                     14     43    12.3:1       878 (43 in 49)
+LITERAL 2 + REPEAT 40                     10     42    16.8:1       933 (42 in 45)
+LITERAL 2 + REPEAT 12                     10     14    5.6:1        824 (14 in 17)
+LITERAL 1 + REPEAT 3 + ALTERNATE 3        7      7     4:1          778 (7 in 9)
+LITERAL 2 + REPEAT 8                      10     10    4:1          769 (10 in 13)
+LITERAL 1 + ALTERNATE 1 + LITERAL 1 +     12     12    4:1          750 (12 in 16)
 ALTERNATE 9
-LITERAL 2 + REPEAT 12                     10     14    5.6:1        823
-LITERAL 2 + REPEAT 40                     10     42    16.8:1       934
-LITERAL 3 + REPEAT 40                     14     43    12.3:1       880
-========================================  =====  ====  ===========  ==========
+LITERAL 1 + REPEAT 4 + ALTERNATE 2        7      7     4:1          700 (7 in 10)
+========================================  =====  ====  ===========  ==============
 
 Below 4:1 the lane clock stalls, and a stream of LITERAL n commands alone gives
 n / (4n + 1) rows per cycle. In freerun the block plays one row per pin_clk
@@ -899,8 +901,9 @@ Run                       Checks
 workload                  LITERAL 1 + REPEAT 5 and LITERAL 1 + ALTERNATE 5 groups with
                           ``s_axis_tvalid`` held high, over at least 2,000 core_clk
                           cycles, also the activity run for power
-literal_only_rate         LITERAL 600 alone, so the lane clock stalls three cycles in
-                          four and the figure falls to the model's rate
+lockstep_rates            LITERAL 600 alone, so the lane clock stalls three cycles in
+                          four and the figure falls to the model's rate, then each group
+                          of section 2.4 from a datapath reset at the model's rate
 freerun_throughput        the workload in freerun, one row per pin_clk cycle
 stream_commands           the format and override codes, the history examples of
                           section 2.1, the error cases of section 2.2
@@ -948,7 +951,9 @@ Figure                                   Measured as                    Run     
 =======================================  =============================  ==================  ==========  ======
 ``lockstep_rows_per_1000_cycles``        rows reaching the pins per     workload            1,000       1,000
                                          1,000 core_clk cycles
-``literal_only_rows_per_1000_cycles``    the same, LITERAL 600 alone    literal_only_rate   249 to 250  250
+``literal_only_rows_per_1000_cycles``    the same, LITERAL 600 alone    lockstep_rates      249 to 250  250
+``shape_rows_per_1000_cycles_GROUP``     the same, for each group of    lockstep_rates      section     section
+                                         section 2.4                                        2.4         2.4
 ``freerun_rows_per_1000_pin_cycles``     rows reaching the pins per     freerun_throughput  1,000       1,000
                                          1,000 pin_clk cycles
 =======================================  =============================  ==================  ==========  ======

@@ -4,6 +4,7 @@
 # ############################################################################
 
 import argparse
+import collections
 import dataclasses
 import functools
 import itertools
@@ -126,70 +127,124 @@ class Decoded:
     valid_beats: int
 
 
+def literal_row(assembly):
+    row = []
+    for tdata in assembly:
+        row.append(tdata & ((1 << 128) - 1))
+        row.append(tdata >> 128)
+    return tuple(row)
+
+
+def command_rows(opcode, count, last, second):
+    if opcode == OP_REPEAT:
+        return [last] * count
+    if opcode == OP_ALTERNATE:
+        return [second if k % 2 == 0 else last for k in range(count)]
+    return [flush_row(last)] * count
+
+
 def decode(beats):
     last = ZERO_ROW
     second = ZERO_ROW
     expected_data = 0
     assembly = []
+    waiting = None
+    running = collections.deque()
     rows = []
     row_cycles = []
     errors = []
     tlast_seen = False
     valid_beats = 0
+    line = 0
+    cycle = 0
 
-    # Each line of the stream takes one core_clk cycle while tready is high.
-    def emit(row, cycle):
-        start = row_cycles[-1] + 1 if row_cycles else cycle
-        rows.append(row)
-        row_cycles.append(max(start, cycle))
+    # One pass a core_clk cycle. Idle lines are cycles without a beat at the
+    # decoder, although the ingest buffer could absorb them during a decoder
+    # stall; no case relies on that. Unknown opcodes and data beats where a
+    # header is expected are taken at once, since the acceptance rules name
+    # neither.
+    while line < len(beats) or running or waiting is not None:
 
-    for cycle, beat in enumerate(beats):
-        if not beat.valid:
+        # Row emission, the running command first
+        command_ends = len(running) == 1
+        waiting_emitted = not running and waiting is not None
+        row_waits = waiting is not None and not waiting_emitted
+        command_runs = bool(running) and not command_ends
+        if running:
+            rows.append(running.popleft())
+            row_cycles.append(cycle)
+        elif waiting is not None:
+            rows.append(waiting)
+            row_cycles.append(cycle)
+            waiting = None
+
+        if line == len(beats):
+            cycle += 1
             continue
+        beat = beats[line]
+        if not beat.valid:
+            line += 1
+            cycle += 1
+            continue
+
+        # Beat acceptance
+        opcode = beat.tdata & 0xFF
+        count = (beat.tdata >> 32) & WORD
+        if beat.is_header:
+            waits = opcode in (OP_REPEAT, OP_ALTERNATE, OP_FLUSH) and count and (command_runs or row_waits)
+        else:
+            waits = expected_data and not assembly and row_waits
+        if waits:
+            cycle += 1
+            continue
+        line += 1
         valid_beats += 1
         tlast_seen = tlast_seen or beat.tlast
 
         # Data beats
         if not beat.is_header:
             if expected_data == 0:
-                errors.append((cycle, ERROR_DATA_BEAT))
-                continue
-            assembly.append(beat.tdata)
-            expected_data -= 1
-            if len(assembly) == BEATS_PER_ROW:
-                row = []
-                for tdata in assembly:
-                    row.append(tdata & ((1 << 128) - 1))
-                    row.append(tdata >> 128)
-                row = tuple(row)
-                emit(row, cycle)
-                second, last = last, row
-                assembly = []
+                errors.append((line - 1, ERROR_DATA_BEAT))
+            else:
+                assembly.append(beat.tdata)
+                expected_data -= 1
+                if len(assembly) == BEATS_PER_ROW:
+                    waiting = literal_row(assembly)
+                    second, last = last, waiting
+                    assembly = []
+            cycle += 1
             continue
 
         # Header beats
         if expected_data:
-            errors.append((cycle, ERROR_HEADER_IN_DATA))
+            errors.append((line - 1, ERROR_HEADER_IN_DATA))
             expected_data = 0
             assembly = []
-        opcode = beat.tdata & 0xFF
-        count = (beat.tdata >> 32) & WORD
         if opcode == OP_LITERAL:
             expected_data = BEATS_PER_ROW * count
-        elif opcode == OP_REPEAT:
-            for _ in range(count):
-                emit(last, cycle + 1)
-        elif opcode == OP_ALTERNATE:
-            for k in range(count):
-                emit(second if k % 2 == 0 else last, cycle + 1)
-        elif opcode == OP_FLUSH:
-            flushed = flush_row(last)
-            for _ in range(count):
-                emit(flushed, cycle + 1)
+        elif opcode in (OP_REPEAT, OP_ALTERNATE, OP_FLUSH):
+            running.extend(command_rows(opcode, count, last, second))
         else:
-            errors.append((cycle, ERROR_UNKNOWN_OPCODE))
+            errors.append((line - 1, ERROR_UNKNOWN_OPCODE))
+        cycle += 1
 
     return Decoded(rows, row_cycles, errors, tlast_seen, valid_beats)
+
+
+# Fewest and most rows in a window of that many cycles, over every start after
+# the first first_row rows, with the window closed by the last of last_row rows
+def window_rows(row_cycles, first_row, last_row, window):
+    first = row_cycles[first_row - 1] + 1
+    end = row_cycles[last_row - 1] + 1
+    if end - first < window:
+        raise ValueError(f"{end - first} cycles from row {first_row} to row {last_row}, window {window}")
+    emitted = [0] * (end + 1)
+    for cycle in row_cycles[:last_row]:
+        emitted[cycle + 1] += 1
+    for cycle in range(end):
+        emitted[cycle + 1] += emitted[cycle]
+    counts = [emitted[start + window] - emitted[start] for start in range(first, end - window + 1)]
+    return min(counts), max(counts)
 
 
 # ############################################################################

@@ -64,6 +64,8 @@ SUMMARY = {
     "figure_measured":     15,
     "config_is_reset":     16,
     "longest_delay":       17,
+    "figure_start_row":    18,
+    "figure_window":       19,
     "lane_records":        32,
     "lane_drops_min":      40,
     "lane_drops_max":      48,
@@ -87,6 +89,8 @@ class Case:
         self.beats = []
         self.flips = {}
         self.figure = None
+        self.figure_start_row = 0
+        self.figure_window = 0
         self.rows = 0
 
     def row(self, errors=None, masks=None):
@@ -148,6 +152,8 @@ def fail_masks(rng):
 def case_workload():
     case = Case("workload", 1)
     case.figure = (model.steady_rate(6, 6), model.steady_rate(6, 6))
+    case.figure_start_row = 32
+    case.figure_window = 2000
     for group in range(400):
         case.literal([case.row()])
         opcode = model.OP_REPEAT if group % 2 == 0 else model.OP_ALTERNATE
@@ -162,6 +168,8 @@ def case_literal_only():
     case = Case("literal_only", 2, configs)
     # One row in four cycles, less one row for where the window starts
     case.figure = (model.steady_rate(1, 4) - 1, model.steady_rate(1, 4))
+    case.figure_start_row = 32
+    case.figure_window = 2000
     case.literal([case.row() for _ in range(600)])
     case.random_flips(24, 0, case.rows - 1)
     case.flush()
@@ -304,6 +312,64 @@ def case_pin_counts():
     return case
 
 
+# ############################################################################
+# Stream shapes
+# ############################################################################
+
+SHAPE_START_ROW = 100
+SHAPE_WINDOW    = 1000
+SHAPE_MARGIN    = 64
+
+SHAPE_GROUPS = {
+    "literal1_repeat5":                       ((model.OP_LITERAL, 1), (model.OP_REPEAT, 5)),
+    "literal1_repeat2_alternate5":            ((model.OP_LITERAL, 1), (model.OP_REPEAT, 2), (model.OP_ALTERNATE, 5)),
+    "repeat1_chain":                          ((model.OP_REPEAT, 1),),
+    "repeat5_chain":                          ((model.OP_REPEAT, 5),),
+    "alternate1_chain":                       ((model.OP_ALTERNATE, 1),),
+    "literal2_repeat8":                       ((model.OP_LITERAL, 2), (model.OP_REPEAT, 8)),
+    "literal1_repeat2_alternate4":            ((model.OP_LITERAL, 1), (model.OP_REPEAT, 2), (model.OP_ALTERNATE, 4)),
+    "literal1_repeat3_alternate3":            ((model.OP_LITERAL, 1), (model.OP_REPEAT, 3), (model.OP_ALTERNATE, 3)),
+    "literal1_repeat4_alternate2":            ((model.OP_LITERAL, 1), (model.OP_REPEAT, 4), (model.OP_ALTERNATE, 2)),
+    "literal1_alternate1_literal1_alternate9": ((model.OP_LITERAL, 1), (model.OP_ALTERNATE, 1), (model.OP_LITERAL, 1),
+                                                (model.OP_ALTERNATE, 9)),
+    "literal2_repeat12":                      ((model.OP_LITERAL, 2), (model.OP_REPEAT, 12)),
+    "literal2_repeat40":                      ((model.OP_LITERAL, 2), (model.OP_REPEAT, 40)),
+    "literal3_repeat40":                      ((model.OP_LITERAL, 3), (model.OP_REPEAT, 40)),
+}
+
+
+# One group repeated with tvalid held high and closed by FLUSH 2. The figure's
+# range spans every window start after SHAPE_START_ROW rows, because the
+# pipeline latency decides where in a group the bench's window begins. The
+# decoder emits at most one row a cycle, so the margin keeps any such window
+# ahead of the FLUSH.
+def case_shape(group, seed):
+    commands = SHAPE_GROUPS[group]
+    case = Case(f"shape_{group}", seed)
+    case.figure_start_row = SHAPE_START_ROW
+    case.figure_window = SHAPE_WINDOW
+
+    # Chains without literals repeat random rows, not the zero history
+    if all(opcode != model.OP_LITERAL for opcode, _ in commands):
+        case.literal([case.row(), case.row()])
+
+    while case.rows < SHAPE_START_ROW + SHAPE_WINDOW + SHAPE_MARGIN:
+        for opcode, count in commands:
+            if opcode == model.OP_LITERAL:
+                case.literal([case.row() for _ in range(count)])
+            else:
+                case.command(opcode, count)
+
+    decoded = model.decode(case.beats)
+    case.figure = model.window_rows(decoded.row_cycles, SHAPE_START_ROW, case.rows, SHAPE_WINDOW)
+    case.command(model.OP_FLUSH, 2, tlast=True)
+    return case
+
+
+def shape_builder(group, seed):
+    return lambda: case_shape(group, seed)
+
+
 CASE_BUILDERS = [
     case_workload,
     case_literal_only,
@@ -314,7 +380,7 @@ CASE_BUILDERS = [
     case_stream_errors,
     case_history_reset,
     case_pin_counts,
-]
+] + [shape_builder(group, 20 + index) for index, group in enumerate(SHAPE_GROUPS)]
 
 
 # ############################################################################
@@ -412,6 +478,8 @@ def summary_words(case, result):
     put("figure_measured", int(case.figure is not None))
     put("config_is_reset", int(all(config.is_reset_value for config in case.configs)))
     put("longest_delay", max(config.delay() for config in case.configs))
+    put("figure_start_row", case.figure_start_row)
+    put("figure_window", case.figure_window)
     offset = 0
     for lane in range(model.LANES):
         put("lane_records", len(result.lanes[lane].records), lane)
@@ -471,7 +539,7 @@ def main(argv=None):
             directory.mkdir(parents=True, exist_ok=True)
             path.write_text(text)
         if not args.check:
-            print(f"{case.name:15s} {case.rows:5d} rows  {len(case.beats):5d} lines")
+            print(f"{case.name:46s} {case.rows:5d} rows  {len(case.beats):5d} lines")
 
     for path in stale:
         print(f"stale: {path}")

@@ -86,6 +86,77 @@ class DecoderTest(unittest.TestCase):
 
 
 # ############################################################################
+# Decoder timing
+# ############################################################################
+
+def group_stream(commands, groups, seed=10):
+    beats = []
+    for index in range(groups):
+        for opcode, count in commands:
+            if opcode == model.OP_LITERAL:
+                beats.extend(literal(*(plain_row(seed + 100 * index + k) for k in range(count))))
+            else:
+                beats.append(model.header_beat(opcode, count))
+    return beats
+
+
+def steady_cycles(commands, groups=6):
+    cycles = model.decode(group_stream(commands, groups)).row_cycles
+    rows = len(cycles) // groups
+    start = cycles[2 * rows]
+    return [cycle - start for cycle in cycles[2 * rows:3 * rows + 1]]
+
+
+class DecoderTimingTest(unittest.TestCase):
+    def test_literal2_repeat8_cycle_by_cycle(self):
+        # Row A waits behind REPEAT 8, the first beat of row B waits for A,
+        # and REPEAT 8 is taken in the cycle that emits B
+        cycles = steady_cycles([(model.OP_LITERAL, 2), (model.OP_REPEAT, 8)])
+        self.assertEqual(cycles, [0, 4] + list(range(5, 13)) + [13])
+
+    def test_literal1_repeat5_plays_a_row_each_cycle(self):
+        cycles = steady_cycles([(model.OP_LITERAL, 1), (model.OP_REPEAT, 5)])
+        self.assertEqual(cycles, list(range(7)))
+
+    def test_command_header_taken_with_last_row(self):
+        beats = literal(plain_row(1)) + [model.header_beat(model.OP_REPEAT, 3), model.header_beat(model.OP_REPEAT, 2),
+                                         model.header_beat(model.OP_ALTERNATE, 1)]
+        cycles = model.decode(beats).row_cycles
+        self.assertEqual([cycle - cycles[0] for cycle in cycles], list(range(7)))
+
+    def test_short_command_before_literal_costs_cycles(self):
+        cycles = steady_cycles([(model.OP_LITERAL, 1), (model.OP_REPEAT, 4), (model.OP_ALTERNATE, 2)])
+        self.assertEqual(cycles, [0, 1, 2, 3, 4, 5, 6, 10])
+        cycles = steady_cycles([(model.OP_LITERAL, 1), (model.OP_REPEAT, 2), (model.OP_ALTERNATE, 4)])
+        self.assertEqual(cycles, [0, 1, 2, 3, 4, 5, 6, 8])
+
+    def test_literal_alone_takes_every_beat(self):
+        cycles = steady_cycles([(model.OP_LITERAL, 3)])
+        self.assertEqual(cycles, [0, 4, 8, 13])
+
+    def test_zero_count_header_taken_at_once(self):
+        commands = [(model.OP_LITERAL, 1), (model.OP_REPEAT, 5), (model.OP_ALTERNATE, 0), (model.OP_LITERAL, 0)]
+        cycles = steady_cycles(commands)
+        self.assertEqual(cycles[-1], 8)
+
+    def test_idle_line_delays_the_next_beat(self):
+        plain = model.decode(literal(plain_row(1))).row_cycles
+        idled = model.decode([model.idle_beat()] * 3 + literal(plain_row(1))).row_cycles
+        self.assertEqual(idled[0] - plain[0], 3)
+
+    def test_window_rows(self):
+        self.assertEqual(model.window_rows(list(range(0, 60, 2)), 2, 30, 10), (5, 5))
+        self.assertEqual(model.window_rows([0, 1, 2, 6, 7, 8, 12, 13, 14], 1, 9, 4), (1, 3))
+        with self.assertRaises(ValueError):
+            model.window_rows(list(range(20)), 5, 20, 16)
+
+    def test_window_of_literal1_repeat3_alternate3(self):
+        beats = group_stream([(model.OP_LITERAL, 1), (model.OP_REPEAT, 3), (model.OP_ALTERNATE, 3)], 200)
+        cycles = model.decode(beats).row_cycles
+        self.assertEqual(model.window_rows(cycles, 100, len(cycles), 1000), (777, 778))
+
+
+# ############################################################################
 # Lane
 # ############################################################################
 
@@ -149,6 +220,15 @@ class CaseFilesTest(unittest.TestCase):
         out = io.StringIO()
         model.report(result, out)
         self.assertIn("log exact          1", out.getvalue())
+
+    def test_shape_cases_carry_the_model_window(self):
+        for group in make_cases.SHAPE_GROUPS:
+            summary = model.read_hex(make_cases.CASES / f"shape_{group}" / "summary.hex")
+            index = make_cases.SUMMARY
+            self.assertEqual(summary[index["figure_start_row"]], make_cases.SHAPE_START_ROW, group)
+            self.assertEqual(summary[index["figure_window"]], make_cases.SHAPE_WINDOW, group)
+            self.assertLessEqual(summary[index["figure_min"]], summary[index["figure_max"]], group)
+            self.assertLessEqual(summary[index["figure_max"]], make_cases.SHAPE_WINDOW, group)
 
     def test_generator_writes_into_empty_directory(self):
         with tempfile.TemporaryDirectory() as directory, contextlib.redirect_stdout(io.StringIO()):

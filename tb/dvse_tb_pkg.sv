@@ -71,6 +71,8 @@ package dvse_tb_pkg;
   localparam int SUM_FIGURE_MIN      = 13;
   localparam int SUM_FIGURE_MAX      = 14;
   localparam int SUM_LONGEST_DELAY   = 17;
+  localparam int SUM_FIGURE_START    = 18;
+  localparam int SUM_FIGURE_WINDOW   = 19;
   localparam int SUM_LANE_RECORDS    = 32;
   localparam int SUM_LANE_DROPS_MIN  = 40;
   localparam int SUM_LANE_DROPS_MAX  = 48;
@@ -90,6 +92,7 @@ package dvse_tb_pkg;
   localparam int FIGURE_LOCKSTEP = 1;
   localparam int FIGURE_LITERAL  = 2;
   localparam int FIGURE_FREERUN  = 3;
+  localparam int FIGURE_SHAPE    = 4;
 
   // ----------------------------------------------------------------------------
   // Top registers

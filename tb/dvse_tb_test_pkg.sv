@@ -698,9 +698,11 @@ package dvse_tb_test_pkg;
         bus.flips[{24'h0, bus.case_flips[i][71:64], bus.case_flips[i][63:32]}] = bus.case_flips[i][31:0];
 
       if (options.figure != FIGURE_NONE) begin
-        bus.meter_start_row = 32;
-        bus.meter_window    = 2000;
+        bus.meter_start_row = bus.case_summary[SUM_FIGURE_START];
+        bus.meter_window    = bus.case_summary[SUM_FIGURE_WINDOW];
         bus.meter_state     = 1;
+        if (bus.meter_window == 0)
+          bus.fail($sformatf("%s: the case gives no window for its rate figure", what));
       end
       queue_case_stream();
 
@@ -723,9 +725,11 @@ package dvse_tb_test_pkg;
         figure = (bus.meter_cycles == 0) ? 0 : int'((longint'(bus.meter_rows) * 1000) / bus.meter_cycles);
         label  = (options.figure == FIGURE_LOCKSTEP) ? "lockstep_rows_per_1000_cycles" :
                  (options.figure == FIGURE_LITERAL)  ? "literal_only_rows_per_1000_cycles" :
+                 (options.figure == FIGURE_SHAPE)    ? {"shape_rows_per_1000_cycles_", name.substr(6, name.len() - 1)} :
                                                        "freerun_rows_per_1000_pin_cycles";
         $display("FIGURE %s %0d", label, figure);
-        bus.note($sformatf("%0d rows in %0d lane cycles", bus.meter_rows, bus.meter_cycles));
+        bus.note($sformatf("%0d rows in %0d lane cycles, model %0d to %0d", bus.meter_rows, bus.meter_cycles,
+                           bus.case_summary[SUM_FIGURE_MIN], bus.case_summary[SUM_FIGURE_MAX]));
         if (figure < int'(bus.case_summary[SUM_FIGURE_MIN]) || figure > int'(bus.case_summary[SUM_FIGURE_MAX]))
           bus.fail($sformatf("%s: %s is %0d, the model gives %0d to %0d", what, label, figure,
                          bus.case_summary[SUM_FIGURE_MIN], bus.case_summary[SUM_FIGURE_MAX]));
@@ -790,19 +794,50 @@ package dvse_tb_test_pkg;
       play_case("workload", options);
     endtask
 
-    task automatic test_literal_only_rate();
-      case_options_t options = plain;
-      power_up(1'b0);
-      options.figure = FIGURE_LITERAL;
-      play_case("literal_only", options);
-    endtask
-
     task automatic test_freerun_throughput();
       case_options_t options = plain;
       power_up(1'b0);
       set_mode(1, "freerun");
       options.figure = FIGURE_FREERUN;
       play_case("workload", options);
+    endtask
+
+    // Groups of the stream shapes, each a case of its own. The names come
+    // from a case statement, because an array of strings in the class or in
+    // the task crashes the Verilator simulation at time 0 with a double free.
+    localparam int SHAPE_GROUPS = 13;
+
+    function automatic string shape_group(int index);
+      case (index)
+        0:       return "literal1_repeat5";
+        1:       return "literal1_repeat2_alternate5";
+        2:       return "repeat1_chain";
+        3:       return "repeat5_chain";
+        4:       return "alternate1_chain";
+        5:       return "literal2_repeat8";
+        6:       return "literal1_repeat2_alternate4";
+        7:       return "literal1_repeat3_alternate3";
+        8:       return "literal1_repeat4_alternate2";
+        9:       return "literal1_alternate1_literal1_alternate9";
+        10:      return "literal2_repeat12";
+        11:      return "literal2_repeat40";
+        default: return "literal3_repeat40";
+      endcase
+    endfunction
+
+    // LITERAL 600 alone, then every group from a datapath reset with the
+    // lane registers at their reset values and tvalid held high
+    task automatic test_lockstep_rates();
+      case_options_t options = plain;
+      power_up(1'b0);
+      options.figure = FIGURE_LITERAL;
+      play_case("literal_only", options);
+
+      options.figure = FIGURE_SHAPE;
+      for (int g = 0; g < SHAPE_GROUPS; g++) begin
+        datapath_reset({"before shape ", shape_group(g)});
+        play_case({"shape_", shape_group(g)}, options);
+      end
     endtask
 
     task automatic test_stream_commands();
@@ -1720,7 +1755,7 @@ package dvse_tb_test_pkg;
     task run(string name);
       case (name)
         "workload":                 test_workload();
-        "literal_only_rate":        test_literal_only_rate();
+        "lockstep_rates":           test_lockstep_rates();
         "freerun_throughput":       test_freerun_throughput();
         "stream_commands":          test_stream_commands();
         "flush_end_of_test":        test_flush_end_of_test();

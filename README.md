@@ -24,9 +24,11 @@ Release 1.0. Both levels give SIGNOFF PASS with `signoff run --release` at
 commit c3d75f4, every clock target of the specification is met across
 both levels, and flat timing across both levels meets every mode and
 corner. The figures of this section come from the layouts built at that
-commit's flow: the lane of run r34 and the top of run r36. What stays open
-is listed at the end of this section; the release notes are
-`doc/release-1.0.rst`.
+commit's flow: the lane of run r34 and the top of run r36. The lockstep
+throughput target of one row per core_clk cycle at 4:1 is met only for
+some stream shapes (700 to 933 rows per 1,000 cycles for the others).
+What stays open is listed at the end of this section; the release notes
+are `doc/release-1.0.rst`.
 
 * The lane (`dvse_lane`): SIGNOFF PASS in run r26, recorded with
   `--record` in run r27, with setup +10.8 ps and hold +4.4 ps at the worst
@@ -76,7 +78,7 @@ run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lockstep throughput, rows per 1,000 core_clk cycles | 1,000 | 1,000 | bench `test=workload` |
+| Lockstep throughput at 4:1, rows per 1,000 core_clk cycles | 1,000 | 1,000 where each LITERAL has a count of 1 and follows a REPEAT, ALTERNATE or FLUSH of 5 rows or more, and for streams of those commands alone; 700 to 933 for the other groups of Dahlonega-VSE Specification, section 2.4 (missed) | bench `test=workload`, `test=lockstep_rates` |
 | Freerun throughput, rows per 1,000 pin_clk cycles | 1,000 | 1,000 | bench `test=freerun_throughput` |
 | Shortest lane_clk pulse over mux switches | 400 ps | 444 ps | `scripts/run_mux_sim.sh` |
 | All lanes stop and restart on the same edge | required | met | `scripts/run_mux_sim.sh`, every bench run |
@@ -141,6 +143,19 @@ r26, whose pictures stand (`doc/images/dvse_lane_r26_*.png`).
 
 The open items are these:
 
+* The lockstep throughput target (one row per core_clk cycle at 4:1) is
+  missed for most stream shapes. The decoder has one assembly register
+  per slice and one command register: a literal row completed while a
+  REPEAT, ALTERNATE or FLUSH runs waits, the first beat of the next row
+  waits behind it, and a command header is taken only as the running
+  command emits its last row. One row per cycle is therefore reached only
+  where each LITERAL has a count of 1 and follows a command of 5 rows or
+  more, and by streams of commands alone. The other groups of
+  Dahlonega-VSE Specification, section 2.4 play at 700 to 933 rows per
+  1,000 cycles (LITERAL 2 + REPEAT 8 at 769), as the bench run
+  `lockstep_rates` measures. Closing it needs a deeper decoder
+  (a second pending row and a queued command header) and a new layout of
+  the top.
 * In r36 one core_clk buffer of the top
   (`clkbuf_2_0__f_core_root_regs_leaf_split15165`, BUFx12, behind two
   BUFx2 delay buffers) drives no load. Its leaf had one register, whose
