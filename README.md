@@ -153,7 +153,7 @@ The open items are these:
   more, and by streams of commands alone. The other groups of
   Dahlonega-VSE Specification, section 2.4 play at 700 to 933 rows per
   1,000 cycles (LITERAL 2 + REPEAT 8 at 769), as the bench run
-  `lockstep_rates` measures. Closing it needs a deeper decoder
+  `lockstep_rates` measures (r41, `runs/r41_lockstep_rates.rst`). Closing it needs a deeper decoder
   (a second pending row and a queued command header) and a new layout of
   the top.
 * In r36 one core_clk buffer of the top
