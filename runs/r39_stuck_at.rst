@@ -282,3 +282,18 @@ in another class than expected`` and the command exited 1.
   command left one top class (the six faults of ``_18742_``) with a SAT
   pattern not confirmed for that reason. With both fixes no pattern is
   left unconfirmed.
+
+7. Lane Rerun
+=============
+
+The lane was run again at commit 130e8d2 on the lane netlist that the
+rebuild of that session wrote to ``build/handoff/`` (the layout of r34),
+with ``--levels 'case lane' --jobs 4``, while the top's build and the lane's
+sign-off ran beside it (load average about 20 on 15 cores). The self-test
+and the cross-check (24 of 24) passed again, and every class count but one
+came out as above. One fault, ``u_clock_mux.u_leg_0_test`` pin B stuck-at 0,
+which r39 counted as blocked by X, reached the 60 s SAT limit, so the run
+ended with ``report: FAIL, 1 faults undecided`` and ``stuck_at: FAIL`` in
+269 s. The limit is wall-clock time, so a loaded machine turns slow calls
+into aborted faults; this is listed in the README.
+

@@ -175,7 +175,9 @@ The open items are these:
 * The stuck-at run (r39, `runs/r39_stuck_at.rst`) does not pass: 24
   faults in 11 classes at the top (test clock mux inverters, the stall
   controller's reset synchronizer, wide buffered nets) reach its 60 s SAT
-  limit, which is wall-clock and so varies with load; the lane has none.
+  limit, which is wall-clock and so varies with load. The lane had none,
+  but a rerun beside a build (load average about 20) left one lane fault
+  aborted as well (r39, section 7).
   The top's 66% is a lower bound, since the reset synchronizers' settled
   values are taken as unknown.
 * Margins are thin: flat setup +5.8 ps at SS and flat hold +4.8 ps
