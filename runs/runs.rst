@@ -57,8 +57,8 @@ r37    top        release         +11.3     0          +5.0    0         0      
 
 The runs below analysed signed-off layouts and built none: r16 to r18 those
 of r15 (top) and r09 (lane), and the r33 entry the top of r33 with the lane
-of r26. r38 and r41 analysed the frozen RTL, and r39 and r40 the release layouts
-(top r36, lane r34).
+of r26. r38 and r41 analysed the frozen RTL, r39 and r40 the release layouts
+(top r36, lane r34), and r42 the top's placement database of the release flow.
 
 =====  =========================================  ==============================================================
 Run    Analysis                                   Decided
@@ -101,4 +101,7 @@ r40    repair extraction against sign-off's       0.00 ps on the worst 100 endpo
 r41    lockstep rate of each stream shape         1,000 for LITERAL 1 after a command of 5 rows or more and for
                                                   command chains, 700 to 934 for the other groups, each within
                                                   the model's range (``runs/r41_lockstep_rates.rst``)
+r42    destinations of the freerun direct-count   25 freerun crossings move to the entries that cover them,
+       crossing entry                             the top mux's leg-1 select now checked as a synchronizer;
+                                                  placement database (``runs/r42_freerun_crossing_entry.rst``)
 =====  =========================================  ==============================================================

@@ -151,8 +151,10 @@ reason = "the lanes take the stall broadcast, lane_rst included, on the mux leg 
 [[crossing]]
 scheme = "other"
 from   = ["u_stall_ctrl.*", "clock_select"]
+to     = ["lane_run", "u_stall_ctrl.pop_count_sel", "u_bank_ctrl.read_count", "u_bank_ctrl.read_row",
+          "u_bank_ctrl.test_pending", "read_enable", "row_ready", "rows_held", "test_done", "block_idle"]
 modes  = ["freerun"]
-reason = "the direct count paths serve lockstep only; in freerun clock_select, which changes only while the stall controller is halted, steers both counts to their synchronizers"
+reason = "the direct count paths serve lockstep only: the push count and clock_select into the run decision and the pop count on sel_clk, and that pop count into bank control's read, fill and idle registers; in freerun clock_select, which changes only while the stall controller is halted, steers both counts to their synchronizers"
 
 # ------------------------------------------------------------------------------
 # Faults

@@ -143,6 +143,13 @@ r26, whose pictures stand (`doc/images/dvse_lane_r26_*.png`).
 
 The open items are these:
 
+* The top's sign-off configuration has changed since release 1.0: the
+  freerun entry for the direct count paths now names their destinations,
+  so that the other crossings from the stall controller and `clock_select`
+  fall to the entries that cover them (r42,
+  `runs/r42_freerun_crossing_entry.rst`). The crossing check with it passes
+  on the top's placement database of the release flow. The whole sign-off
+  run of the top with this configuration has not run yet.
 * The lockstep throughput target (one row per core_clk cycle at 4:1) is
   missed for most stream shapes. The decoder has one assembly register
   per slice and one command register: a literal row completed while a
