@@ -2,6 +2,19 @@ name,figure,value
 dvse_lane,bench_freerun_rows_per_1000_pin_cycles,1000
 dvse_lane,bench_literal_only_rows_per_1000_cycles,250
 dvse_lane,bench_lockstep_rows_per_1000_cycles,1000
+dvse_lane,bench_shape_rows_per_1000_cycles_alternate1_chain,1000
+dvse_lane,bench_shape_rows_per_1000_cycles_literal1_alternate1_literal1_alternate9,752
+dvse_lane,bench_shape_rows_per_1000_cycles_literal1_repeat2_alternate4,875
+dvse_lane,bench_shape_rows_per_1000_cycles_literal1_repeat2_alternate5,1000
+dvse_lane,bench_shape_rows_per_1000_cycles_literal1_repeat3_alternate3,778
+dvse_lane,bench_shape_rows_per_1000_cycles_literal1_repeat4_alternate2,700
+dvse_lane,bench_shape_rows_per_1000_cycles_literal1_repeat5,1000
+dvse_lane,bench_shape_rows_per_1000_cycles_literal2_repeat12,823
+dvse_lane,bench_shape_rows_per_1000_cycles_literal2_repeat40,934
+dvse_lane,bench_shape_rows_per_1000_cycles_literal2_repeat8,769
+dvse_lane,bench_shape_rows_per_1000_cycles_literal3_repeat40,880
+dvse_lane,bench_shape_rows_per_1000_cycles_repeat1_chain,1000
+dvse_lane,bench_shape_rows_per_1000_cycles_repeat5_chain,1000
 dvse_lane,cell_area_um2,2939.4
 dvse_lane,core_area_um2,4609.15
 dvse_lane,die_area_um2,4955.8
@@ -18,6 +31,19 @@ dvse_lane,wire_length_um,97894.4
 dvse_top,bench_freerun_rows_per_1000_pin_cycles,1000
 dvse_top,bench_literal_only_rows_per_1000_cycles,250
 dvse_top,bench_lockstep_rows_per_1000_cycles,1000
+dvse_top,bench_shape_rows_per_1000_cycles_alternate1_chain,1000
+dvse_top,bench_shape_rows_per_1000_cycles_literal1_alternate1_literal1_alternate9,752
+dvse_top,bench_shape_rows_per_1000_cycles_literal1_repeat2_alternate4,875
+dvse_top,bench_shape_rows_per_1000_cycles_literal1_repeat2_alternate5,1000
+dvse_top,bench_shape_rows_per_1000_cycles_literal1_repeat3_alternate3,778
+dvse_top,bench_shape_rows_per_1000_cycles_literal1_repeat4_alternate2,700
+dvse_top,bench_shape_rows_per_1000_cycles_literal1_repeat5,1000
+dvse_top,bench_shape_rows_per_1000_cycles_literal2_repeat12,823
+dvse_top,bench_shape_rows_per_1000_cycles_literal2_repeat40,934
+dvse_top,bench_shape_rows_per_1000_cycles_literal2_repeat8,769
+dvse_top,bench_shape_rows_per_1000_cycles_literal3_repeat40,880
+dvse_top,bench_shape_rows_per_1000_cycles_repeat1_chain,1000
+dvse_top,bench_shape_rows_per_1000_cycles_repeat5_chain,1000
 dvse_top,cell_area_um2,4514.97
 dvse_top,core_area_um2,126959
 dvse_top,die_area_um2,130254
