@@ -104,4 +104,7 @@ r41    lockstep rate of each stream shape         1,000 for LITERAL 1 after a co
 r42    destinations of the freerun direct-count   25 freerun crossings move to the entries that cover them,
        crossing entry                             the top mux's leg-1 select now checked as a synchronizer;
                                                   placement database (``runs/r42_freerun_crossing_entry.rst``)
+r43    rebuild and sign-off after the bench and   both layouts as the release's (hand-off views byte for byte);
+       entry changes                              lane SIGNOFF PASS with ``--release`` at ab6fde4
+                                                  (``runs/r43_signoff_after_documents.rst``)
 =====  =========================================  ==============================================================

@@ -62,6 +62,14 @@ are `doc/release-1.0.rst`.
   runs passed with `--release` with every figure as before, and the flat
   checks gave the same lines (`runs/excerpts/r37_top_release.txt`,
   `runs/excerpts/r37_flat_checks.txt`).
+* At commit ab6fde4, after the bench run `lockstep_rates`, the recorded
+  figures of that run and the top's freerun crossing entry: run r43
+  rebuilt both levels on an empty build folder with the release's flow and
+  RTL, and both came out as the release's (every hand-off view byte for
+  byte the committed one). The lane gives SIGNOFF PASS with `--release`
+  (30 checks, record 31 of 31, `runs/excerpts/r43_lane_release.txt`).
+  The top's release run at that commit had not ended at the time of this
+  text (`runs/r43_signoff_after_documents.rst`).
 * Across both levels (r36 with the lane of r34, `scripts/flat_check.sh` on the release sign-off folders):
   flat setup +5.8 ps at SS and flat hold +4.8 ps at FF, in every
   mode; core_clk insertion 592.2 ps at SS (limit 600), spread 67.6 ps at
