@@ -1,6 +1,6 @@
-==========================================================
+==============================================================
 r43  Sign-off of both levels after the bench and entry changes
-==========================================================
+==============================================================
 
 r43 rebuilds both levels with the release's flow and RTL on an empty build
 folder (``make signoff SIGNOFF_ARGS=--release``, started at commit c8a0aa2)
