@@ -500,7 +500,8 @@ scan description of the hand-off (section 11) show them.
 A scan load runs as below.
 
 1. Stop core_clk, pin_clk, apb_clk and scan_clk.
-2. Set ``scan_mode`` to 1 and ``scan_en`` to 1.
+2. Set ``scan_mode`` to 1 and ``scan_en`` to 1, and hold ``core_rst_n``,
+   ``pin_rst_n`` and ``apb_rst_n`` high.
 3. Shift 1,182 scan_clk cycles at up to 100 MHz. ``scan_en`` is timed as a
    scan_clk input, so it may fall for a capture pulse and rise again.
 4. Stop scan_clk and set ``scan_mode`` and ``scan_en`` to 0.

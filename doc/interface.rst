@@ -43,8 +43,9 @@ scan_in            in     48     scan_clk         south  bits 5i+4 to 5i lane i,
 scan_out           out    48     scan_clk         south  as ``scan_in``
 =================  =====  =====  ===============  =====  ============================================
 
-The port timing budgets are the specification's (Dahlonega-VSE Specification,
-section 10).
+The periods are the rated ones. A clock may run slower, within the ranges of
+Dahlonega-VSE Specification, section 6.1. The port timing budgets are the
+specification's (Dahlonega-VSE Specification, section 10).
 
 2. Lane Ports
 =============
@@ -90,7 +91,10 @@ pin_in             in     32     lane_clk_free    board response
 
 ``vec_rst`` of all eight lanes comes from one register in the top. The lane has
 no back-pressure output. The top issues ``vec_push`` only while the vector FIFO
-has room, from the occupancy count in the stall controller. A record is
+has room, from the occupancy count in the stall controller. In lockstep a slot
+may be written from the core_clk edge after the lane_clk edge that popped it.
+In freerun the top writes it only after the pop count has passed its
+synchronizer into core_clk. A record is
 transferred on a core_clk edge at which ``rec_valid`` and ``rec_ready`` are
 both high.
 

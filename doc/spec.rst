@@ -405,8 +405,10 @@ reset. The first row played after reset has stamp 0, and one row has the same
 stamp in all lanes. ``rec_valid`` rises three core_clk edges after the record
 is written, about E0+D+5 in lockstep. When the 8 entries are full the record is
 dropped and ``RECORD_DROPS`` (16-bit saturating) counts it, so the first 9
-records of a lane are never dropped. The fail counters count all fails whether
-or not the record is kept.
+records of a lane are never dropped. The write side sees a read two or three
+lane_clk_free edges late, so a record written in that time after a read of a
+full FIFO may still be dropped. The fail counters count all fails whether or
+not the record is kept.
 
 5. Fail Log
 ===========
@@ -449,6 +451,10 @@ lane_clk   selected    generated at each lane mux output       lane registers
 sel_clk    selected    generated at ``u_sel_clock_mux`` in     stall controller
                        the top
 =========  ==========  ======================================  =================================
+
+Each clock may run slower than rated, never faster: pin_clk at any period from
+1,250 ps to 20 ns, core_clk up to 1,900 ps and apb_clk up to 10.3 ns. The rates
+of section 2.4 and the APB transfer lengths hold at the rated periods.
 
 6.2 Clock Mux
 -------------
@@ -653,13 +659,17 @@ A write that changes ``CONTROL.mode`` starts the sequence below in
 #. Run is released on one sel_clk edge of the new clock.
 
 ``STATUS.mode_busy`` is 1 throughout, and ``IRQ_STATUS.mode_done`` is set at
-the end. With both clocks running the change takes 25 core_clk cycles or less
-(15 from freerun to lockstep and 17 the other way, typically). No row is lost
-or repeated, and all lanes keep the same row. The CSR counts the nine done
-signals as matching only after four consecutive matching cycles, because its
-synchronizer still shows the old value for two cycles after the select changes.
-A write to ``CONTROL`` while ``STATUS.mode_busy`` is 1 ends with PSLVERR and
-changes nothing.
+the end. With both clocks running at their rated periods the change takes 25
+core_clk cycles or less, from the core_clk edge at which the CSR takes the
+write to the one at which ``STATUS.mode_busy`` falls (15 to 21 in the bench
+runs of run r44). No row is lost or repeated, and all lanes keep the same row.
+The CSR counts the nine done signals as matching only after four consecutive
+matching cycles, because its synchronizer still shows the old value for two
+cycles after the select changes. A write to ``CONTROL`` while
+``STATUS.mode_busy`` is 1 ends with PSLVERR and changes nothing. A datapath
+reset does not stop a mode change in progress. The change completes after the
+reset, or aborts as in section 9.1 when a wait passes 256 core_clk cycles.
+``core_rst_n`` ends it in lockstep.
 
 9.1 Abort
 ---------
@@ -704,8 +714,8 @@ skew in each domain               100 ps or less across the hierarchy, lane_clk 
 core_clk insertion delay          600 ps or less to any flop or SRAM pin, through the lane
                                   muxes and gates
 throughput                        1,000 rows per 1,000 core_clk cycles in lockstep at 4:1
-                                  for the stream shapes that section 2.4 names, and the
-                                  figures of its table for the others
+                                  (missed for the stream groups of section 2.4 that play
+                                  below one row per cycle)
 drive latency                     4 lane cycles or less from FIFO read to the north port
 stall decision                    one cycle to all eight stall gates in both functional modes
 mux switch pulse                  400 ps or more on lane_clk (45% of 888.9 ps)

@@ -107,4 +107,7 @@ r42    destinations of the freerun direct-count   25 freerun crossings move to t
 r43    rebuild and sign-off after the bench and   both layouts as the release's (hand-off views byte for byte);
        entry changes                              lane SIGNOFF PASS with ``--release`` at ab6fde4
                                                   (``runs/r43_signoff_after_documents.rst``)
+r44    mode change time, edge to edge          15 to 21 core_clk edges from the accepting edge to the fall
+                                                  of ``STATUS.mode_busy`` in six bench runs; aborts 276 and 277
+                                                  (``runs/r44_mode_change_time.rst``)
 =====  =========================================  ==============================================================
