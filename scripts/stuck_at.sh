@@ -12,12 +12,13 @@ lane_scan=$root/build/handoff/dvse_lane/dvse_lane.scan
 top_netlist=$root/build/handoff/dvse_top/dvse_top.v
 top_scan=$root/build/handoff/dvse_top/dvse_top.scan
 jobs=6
+sat_timeout=60
 out=
 cross_count=24
 levels="case lane top"
 
 usage() {
-    echo "usage: scripts/stuck_at.sh [--lane NETLIST SCAN] [--top NETLIST SCAN] [--jobs N] [--levels 'case lane top'] --out DIR" >&2
+    echo "usage: scripts/stuck_at.sh [--lane NETLIST SCAN] [--top NETLIST SCAN] [--jobs N] [--sat-timeout SECONDS] [--levels 'case lane top'] --out DIR" >&2
     exit 2
 }
 
@@ -31,12 +32,14 @@ while [ $# -gt 0 ]; do
         --lane) [ $# -ge 3 ] || usage; lane_netlist=$2; lane_scan=$3; shift 3 ;;
         --top) [ $# -ge 3 ] || usage; top_netlist=$2; top_scan=$3; shift 3 ;;
         --jobs) [ $# -ge 2 ] || usage; jobs=$2; shift 2 ;;
+        --sat-timeout) [ $# -ge 2 ] || usage; sat_timeout=$2; shift 2 ;;
         --levels) [ $# -ge 2 ] || usage; levels=$2; shift 2 ;;
         --out) [ $# -ge 2 ] || usage; out=$2; shift 2 ;;
         *) usage ;;
     esac
 done
 [ -n "$out" ] || usage
+[[ "$sat_timeout" =~ ^[1-9][0-9]*$ ]] || fail "--sat-timeout takes whole seconds, not $sat_timeout"
 case $(realpath -m "$out")/ in
     "$root"/*) fail "--out must lie outside the repository" ;;
 esac
@@ -62,7 +65,7 @@ run_level() {
     shift
     python3 "$atpg/stuck_at_model.py" build --out "$out/$name" "$@"
     "$out/bin/stuck_at_engine" "$out/$name/model.txt" "$out/$name/engine.txt" --jobs "$jobs" \
-        | tee "$out/$name/engine.log" || status=1
+        --sat-timeout $((sat_timeout * 1000)) | tee "$out/$name/engine.log" || status=1
     python3 "$atpg/stuck_at_model.py" report --out "$out/$name" || status=1
 }
 
