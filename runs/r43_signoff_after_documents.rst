@@ -51,5 +51,19 @@ Its figures are those of the release: setup +10.8 ps and hold +4.4 ps
 ======
 
 The chain started the top's release run after the top's build, at 05:27 UTC
-on commit ab6fde4, whose configuration carries the entry of r42. It had not
-ended when this record was written.
+on commit ab6fde4, whose configuration carries the entry of r42. It ran for
+3,602 s and ended SIGNOFF FAIL on the levels check alone
+(``runs/excerpts/r43_top_release.txt``)::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dvse_lane: build/signoff/dvse_lane/report.json says FAIL
+    SIGNOFF FAIL dvse_top (not signed off): 31 passed; failed: levels; not applicable: frozen, antenna
+
+The levels check reads the lane's verdict in ``build/signoff/dvse_lane``,
+which held the chain's lane run of section 2, failed on the record before
+the figures were written. The lane's passing run at ab6fde4 had been given
+an output folder of its own, so the top never saw it. Every other check
+passed: crossings 15 of 15 with the entry of r42 on the final netlist,
+slack 84 of 84 (setup +11.3 ps, hold +5.0 ps at the worst corners, as r36),
+record 31 of 31, faults 4 of 4. Run r45 repeats both release runs with the
+lane's verdict in the folder that the top reads.
