@@ -105,9 +105,13 @@ r42    destinations of the freerun direct-count   25 freerun crossings move to t
        crossing entry                             the top mux's leg-1 select now checked as a synchronizer;
                                                   placement database (``runs/r42_freerun_crossing_entry.rst``)
 r43    rebuild and sign-off after the bench and   both layouts as the release's (hand-off views byte for byte);
-       entry changes                              lane SIGNOFF PASS with ``--release`` at ab6fde4
+       entry changes                              lane SIGNOFF PASS with ``--release`` at ab6fde4; the top's
+                                                  run failed on the levels check alone (a stale lane verdict)
                                                   (``runs/r43_signoff_after_documents.rst``)
-r44    mode change time, edge to edge          15 to 21 core_clk edges from the accepting edge to the fall
+r44    mode change time, edge to edge             15 to 21 core_clk edges from the accepting edge to the fall
                                                   of ``STATUS.mode_busy`` in six bench runs; aborts 276 and 277
                                                   (``runs/r44_mode_change_time.rst``)
+r45    release sign-off on the r43 builds         both levels SIGNOFF PASS with ``--release``: top at 6be7d84
+                                                  (32 checks, crossings with the r42 entry), lane at 24f676d
+                                                  (``runs/r45_release_signoff.rst``)
 =====  =========================================  ==============================================================

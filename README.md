@@ -21,12 +21,14 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 Release 1.0. Both levels give SIGNOFF PASS with `signoff run --release` at
-commit c3d75f4, every clock target of the specification is met across
-both levels, and flat timing across both levels meets every mode and
-corner. The figures of this section come from the layouts built at that
-commit's flow: the lane of run r34 and the top of run r36. The lockstep
-throughput target of one row per core_clk cycle at 4:1 is met only for
-some stream shapes (700 to 933 rows per 1,000 cycles for the others).
+commit c3d75f4 (release 1.0) and at commit 6be7d84 (run r45, the same
+layouts), every clock target of the specification is met across both
+levels, and flat timing across both levels meets every mode and corner.
+The figures of this section come from the layouts built at the release's
+flow: the lane of run r34 and the top of run r36, whose hand-off views
+r43 rebuilt byte for byte. The lockstep throughput target of one row per
+core_clk cycle at 4:1 is missed for most stream shapes: it is met only
+for some (700 to 933 rows per 1,000 cycles for the others).
 What stays open is listed at the end of this section; the release notes
 are `doc/release-1.0.rst`.
 
@@ -62,14 +64,16 @@ are `doc/release-1.0.rst`.
   runs passed with `--release` with every figure as before, and the flat
   checks gave the same lines (`runs/excerpts/r37_top_release.txt`,
   `runs/excerpts/r37_flat_checks.txt`).
-* At commit ab6fde4, after the bench run `lockstep_rates`, the recorded
-  figures of that run and the top's freerun crossing entry: run r43
-  rebuilt both levels on an empty build folder with the release's flow and
-  RTL, and both came out as the release's (every hand-off view byte for
-  byte the committed one). The lane gives SIGNOFF PASS with `--release`
-  (30 checks, record 31 of 31, `runs/excerpts/r43_lane_release.txt`).
-  The top's release run at that commit had not ended at the time of this
-  text (`runs/r43_signoff_after_documents.rst`).
+* After the bench run `lockstep_rates`, its recorded figures and the
+  top's freerun crossing entry: run r43 rebuilt both levels on an empty
+  build folder with the release's flow and RTL, and both came out as the
+  release's (every hand-off view byte for byte the committed one). Run
+  r45 gives SIGNOFF PASS with `--release` on those builds at both levels:
+  the top at commit 6be7d84 (32 checks, crossings 15 of 15 with the new
+  entry, record 31 of 31, `runs/excerpts/r45_top_release.txt`) and the
+  lane at 24f676d (30 checks, record 31 of 31,
+  `runs/excerpts/r45_lane_release.txt`), whose RTL, flow, constraints and
+  configuration are those of 6be7d84 (`runs/r45_release_signoff.rst`).
 * Across both levels (r36 with the lane of r34, `scripts/flat_check.sh` on the release sign-off folders):
   flat setup +5.8 ps at SS and flat hold +4.8 ps at FF, in every
   mode; core_clk insertion 592.2 ps at SS (limit 600), spread 67.6 ps at
@@ -100,12 +104,12 @@ run that gave it.
 | Lane starting utilization, aspect | 58%, 3:1 | 58.3%, 3.005:1 (40.608 x 122.040 um) | r02 |
 | Top starting utilization, aspect | 52%, 2:1 | 53.1% at placement, 2.02:1 (513.216 x 253.800 um) | r11 |
 | Channels between lanes | 12 um or less | 11.2 um | r03 |
-| Lane sign-off | SIGNOFF PASS | PASS with `--release`, record of r27 matched (18 of 18) | r34 (first in r09, recorded in r27) |
+| Lane sign-off | SIGNOFF PASS | PASS with `--release`, record 31 of 31 (r34: record of r27 matched, 18 of 18) | r45 on the r43 build, as r34's (first in r09, recorded in r27) |
 | Lane setup / hold, worst mode and corner | 0 ps | +10.8 / +4.4 ps (r09: +1.5 / +4.7 ps) | r26 |
 | Lane clock latency, SS | informative | 247.8 ps (r09: 312 ps) | r26 |
 | Lane DRC and LVS | clean | clean | r09 to r26 |
 | Lane static IR drop | 1% | 0.24% (r09: 0.26%) | r26 |
-| Top sign-off | SIGNOFF PASS | PASS with `--release`, 32 checks passed, record 18 of 18, within r35's record (r35: PASS, 31 checks, recorded; r33: PASS) | r36 (first in r08) |
+| Top sign-off | SIGNOFF PASS | PASS with `--release`, 32 checks passed, record 31 of 31 with the freerun crossing entry of r42 (r36: PASS, record 18 of 18; r35: PASS, 31 checks, recorded) | r45 on the r43 build, as r36's (first in r08) |
 | Top setup, lockstep SS | 0 ps | +11.3 ps (r33: +3.2 ps) | r36 |
 | Top hold, lockstep FF / TT | 0 ps | +5.0 ps / +19.4 ps (r33: +7.6 / +20.8 ps) | r36 |
 | Top hold, shift FF | 0 ps | +5.0 ps (r33: +7.6 ps) | r36 |
@@ -151,13 +155,6 @@ r26, whose pictures stand (`doc/images/dvse_lane_r26_*.png`).
 
 The open items are these:
 
-* The top's sign-off configuration has changed since release 1.0: the
-  freerun entry for the direct count paths now names their destinations,
-  so that the other crossings from the stall controller and `clock_select`
-  fall to the entries that cover them (r42,
-  `runs/r42_freerun_crossing_entry.rst`). The crossing check with it passes
-  on the top's placement database of the release flow. The whole sign-off
-  run of the top with this configuration has not run yet.
 * The lockstep throughput target (one row per core_clk cycle at 4:1) is
   missed for most stream shapes. The decoder has one assembly register
   per slice and one command register: a literal row completed while a
