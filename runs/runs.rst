@@ -114,4 +114,6 @@ r44    mode change time, edge to edge             15 to 21 core_clk edges from t
 r45    release sign-off on the r43 builds         both levels SIGNOFF PASS with ``--release``: top at 6be7d84
                                                   (32 checks, crossings with the r42 entry), lane at 24f676d
                                                   (``runs/r45_release_signoff.rst``)
+r46    top stuck-at faults, 900 s SAT limit       10 faults (4 classes) still aborted, 14 settled as blocked by
+                                                  left-out flops; coverage unchanged (``runs/r46_stuck_at_long_limit.rst``)
 =====  =========================================  ==============================================================

@@ -136,7 +136,7 @@ run that gave it.
 | Scan chains, lane / top own | 1,200 flops or fewer | 5 of 606 to 1,182 / 8 of 29 to 909 flops; 4 / 14 flops left out, all clock mux or reset synchronizer flops | r36, `scripts/scan_description.py` |
 | Scan flush with SDF, SS and FF | every chain | lane 5 of 5, top 8 of 8 own at both corners | r36, `scripts/layout_analyses.sh` |
 | Top hold buffers by class | informative | 11,338: SRAM data 953, lane boundary 329, shift 6,155, other 3,901; 333 uW, 4.3% of the top's own cells (r33: 10,950) | r36, `scripts/hold_buffers.sh` |
-| Stuck-at coverage, own generator (no ATPG tool on the machine; `fault-dft` could not serve) | informative | lane 99.38% (test coverage 99.92%); top own cells 66.13%, set by SRAM pins without test access (24% of faults) and flops left out of the chains (10%); run fails on 11 top fault classes (24 faults) aborted at the 60 s SAT limit | r39, `scripts/stuck_at.sh` |
+| Stuck-at coverage, own generator (no ATPG tool on the machine; `fault-dft` could not serve) | informative | lane 99.38% (test coverage 99.92%); top own cells 66.13%, set by SRAM pins without test access (24% of faults) and flops left out of the chains (10%); run fails on 4 top fault classes (10 faults) aborted at a 900 s SAT limit (r39 at 60 s: 11 classes, 24 faults) | r39, r46, `scripts/stuck_at.sh` |
 | SLVT share, both levels | 35% | 8.67% | r11 netlists, `scripts/slvt_share.py` |
 | Mutants caught, lane / top | 85% (control 70%) | 93.3% and 100% / 96.7% and 90% | `signoff run --only mutants` on the frozen RTL, lane testbench added |
 | Surviving mutants proved equivalent | informative | 5 of 5 (lane 7 and 13, top 18, 100 and 103), with 4 changed designs that fail the same proofs | r38, `scripts/mutant_proofs.sh` |
@@ -184,12 +184,14 @@ The open items are these:
   without a load are the tree builder's balancing loads (`clkload*`), as
   are all 212 in the lane (`scripts/unloaded_cells.tcl`,
   `runs/excerpts/r36_unloaded_cells.txt`).
-* The stuck-at run (r39, `runs/r39_stuck_at.rst`) does not pass: 24
-  faults in 11 classes at the top (test clock mux inverters, the stall
-  controller's reset synchronizer, wide buffered nets) reach its 60 s SAT
-  limit, which is wall-clock and so varies with load. The lane had none,
-  but a rerun beside a build (load average about 20) left one lane fault
-  aborted as well (r39, section 7).
+* The stuck-at run does not pass at the top. With a 900 s SAT limit
+  (r46, `runs/r46_stuck_at_long_limit.rst`), 10 faults in 4 classes
+  stay aborted: the scan inverters of the core_clk and pin_clk test clock
+  muxes and three wide-net buffers (`max_length3177`, `wire3173`,
+  `wire3176`). The 14 other faults that r39 left aborted at 60 s are
+  blocked by left-out flops. The limit is wall-clock and so varies with
+  load: the lane had none aborted in r39, but a rerun beside a build
+  (load average about 20) left one lane fault aborted (r39, section 7).
   The top's 66% is a lower bound, since the reset synchronizers' settled
   values are taken as unknown.
 * Margins are thin: flat setup +5.8 ps at SS and flat hold +4.8 ps
@@ -270,7 +272,7 @@ off.
 | `scripts/layout_pictures.sh --level L --run NAME` | the routed picture without fill, a picture of each clock tree and, at the top, the global-route congestion map (`--self-test` gives it a clock net that the layout lacks, which must fail) |
 | `python3 scripts/gds_nodate_md5.py A.gds B.gds` | an MD5 of each GDS stream with its date fields cleared, to compare two streams of one layout |
 | `python3 scripts/compare_builds.py BUILD_A BUILD_B [LEVEL...]` | every stage netlist and database, the lane's final views and the hand-off files of BUILD_A compared with BUILD_B's (SPEF without its date line, GDS without its date fields); fails on any difference or missing file |
-| `scripts/stuck_at.sh [--lane NETLIST SCAN] [--top NETLIST SCAN] --jobs N --out DIR` | stuck-at faults of the hand-off netlists under a full-scan capture model: random patterns and a SAT call for each fault left, the self-test on a small netlist with known classes and 24 lane faults replayed in Icarus; fails on any undecided fault |
+| `scripts/stuck_at.sh [--lane NETLIST SCAN] [--top NETLIST SCAN] --jobs N [--sat-timeout SECONDS] --out DIR` | stuck-at faults of the hand-off netlists under a full-scan capture model: random patterns and a SAT call for each fault left, the self-test on a small netlist with known classes and 24 lane faults replayed in Icarus; fails on any undecided fault |
 | `UNLOADED_ODB=DB openroad -no_splash -no_init -exit scripts/unloaded_cells.tcl` | the standard cells of a database whose outputs drive no load |
 | `openroad -exit -no_splash scripts/eco_correlation.tcl`, with the flow's variables and `MODE`, `CORNER`, `DB`, `SIGNOFF_SPEF` and `OUT` set as in `runs/r40_correlation.rst` | a routed level's slack on the repair's own extraction against sign-off's parasitics, worst 100 endpoints of each |
 
