@@ -28,7 +28,10 @@ The figures of this section come from the layouts built at the release's
 flow: the lane of run r34 and the top of run r36, whose hand-off views
 r43 rebuilt byte for byte. The lockstep throughput target of one row per
 core_clk cycle at 4:1 is missed for most stream shapes: it is met only
-for some (700 to 933 rows per 1,000 cycles for the others).
+where each LITERAL has a count of 1 and follows a REPEAT, ALTERNATE or
+FLUSH of 5 rows or more, and for streams of those commands alone (700 to
+933 rows per 1,000 cycles for the other groups of Dahlonega-VSE
+Specification, section 2.4).
 What stays open is listed at the end of this section; the release notes
 are `doc/release-1.0.rst`.
 
