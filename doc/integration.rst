@@ -822,7 +822,9 @@ Release 1.0 (``doc/release-1.0.rst``) gives SIGNOFF PASS with ``signoff run
 --release`` at both levels: the lane of run r34 (its layout is r26's,
 recorded in r27) and the top of run r36 (within the record of r35). The
 committed views are those of r34 and r36, and each sign-off run compares
-them with its fresh hand-off.
+them with its fresh hand-off. Run r45 gives SIGNOFF PASS with ``--release``
+at both levels again, at commit 6be7d84, on a rebuild whose hand-off views
+are those committed.
 
 14. Limitations and Open Items
 ==============================
@@ -863,7 +865,9 @@ surviving mutants                   five survive the benches at the two levels (
                                     apb_clk period, lane 7 with ``scan_en`` low
 stuck-at coverage                   99.38% in the lane, 66.13% on the top's own cells (r39,
                                     own generator, full-scan capture model); the SRAMs have
-                                    no test access and hold a quarter of the top's faults
+                                    no test access and hold a quarter of the top's faults;
+                                    10 top faults in 4 classes stay undecided at a 900 s
+                                    SAT limit (r46)
 four blocks in step                 the lanes of one block stop and restart on one edge, but
                                     nothing in the block aligns the four blocks (section 10)
 clean rebuild                       ``make signoff`` from a clean checkout takes about 9.5
