@@ -83,6 +83,7 @@ struct Model {
     std::vector<int> checks;
     std::vector<Fault> faults;
     std::vector<uint8_t> x_depend;
+    std::vector<uint8_t> constant;
 };
 
 static void fail(const std::string &message) {
@@ -299,6 +300,30 @@ static void simulate_good(const Model &model, Batch &batch) {
     }
 }
 
+// Values that hold for every pattern: 0, 1, or 2 where a free or X source
+// reaches. Every source but the tied ones is taken as unknown.
+static inline Pair pair_of(uint8_t value) {
+    return value == 0 ? Pair{0, ~(Word)0} : value == 1 ? Pair{~(Word)0, 0} : Pair{0, 0};
+}
+
+static inline uint8_t value_of(const Pair &pair) {
+    return (pair.one & 1) ? 1 : (pair.zero & 1) ? 0 : 2;
+}
+
+static void find_constants(Model &model) {
+    model.constant.assign(model.nets, 2);
+    for (int net : model.sources) {
+        if (model.source_kind[net] == SOURCE_ZERO) model.constant[net] = 0;
+        if (model.source_kind[net] == SOURCE_ONE) model.constant[net] = 1;
+    }
+    Pair values[64];
+    for (int i : model.order) {
+        const Node &node = model.nodes[i];
+        for (int k = 0; k < node.count; k++) values[k] = pair_of(model.constant[model.inputs[node.first + k]]);
+        model.constant[node.output] = value_of(evaluate(model.functions[node.function], values));
+    }
+}
+
 static void set_sources(const Model &model, Batch &batch, const std::vector<Word> &free_bits) {
     batch.good.assign(model.nets, {0, 0});
     for (size_t s = 0; s < model.sources.size(); s++) {
@@ -496,13 +521,18 @@ struct Generator {
     std::vector<uint32_t> net_mark;
     std::vector<uint32_t> node_mark;
     std::vector<int> faulty_slot;
+    std::vector<uint32_t> differ_mark;
+    std::vector<uint8_t> faulty_value;
     uint32_t stamp = 0;
+    uint32_t differ_stamp = 0;
     int uses = 0;
+    int blocked = 0;
     unsigned timeout_ms;
+    bool blocking_check;
 
-    Generator(const Model &m, unsigned timeout)
+    Generator(const Model &m, unsigned timeout, bool check_blocking)
         : model(m), net_mark(m.nets, 0), node_mark(m.nodes.size(), 0), faulty_slot(m.nets, -1),
-          timeout_ms(timeout) {}
+          differ_mark(m.nets, 0), faulty_value(m.nets, 2), timeout_ms(timeout), blocking_check(check_blocking) {}
     ~Generator() {
         if (context) Z3_del_context(context);
     }
@@ -695,6 +725,51 @@ struct Generator {
         return result;
     }
 
+    // Whether the fault can change a target for some pattern. A net can differ
+    // only behind a net that can, and not where the good and the faulty values
+    // are the same constant for every pattern (three-valued, every free and X
+    // source unknown). False proves that no target ever differs, so that no
+    // test exists under any of the modes' X rules.
+    bool may_differ(const Fault &fault, const std::vector<int> &cone, const std::vector<int> &targets) {
+        differ_stamp++;
+        if (fault.net >= 0) {
+            if (model.constant[fault.net] == fault.value) return false;
+            differ_mark[fault.net] = differ_stamp;
+            faulty_value[fault.net] = fault.value;
+        }
+        Pair values[64];
+        for (int i : cone) {
+            const Node &node = model.nodes[i];
+            int forced = -1;
+            for (const Site &site : fault.pins)
+                if (site.node == i) forced = site.pin;
+            bool touched = false;
+            for (int k = 0; k < node.count; k++) {
+                int in = model.inputs[node.first + k];
+                uint8_t value;
+                if (k == forced) {
+                    value = fault.value;
+                    touched |= model.constant[in] != fault.value;
+                } else if (differ_mark[in] == differ_stamp) {
+                    value = faulty_value[in];
+                    touched = true;
+                } else {
+                    value = model.constant[in];
+                }
+                values[k] = pair_of(value);
+            }
+            if (!touched) continue;
+            uint8_t faulty = value_of(evaluate(model.functions[node.function], values));
+            uint8_t good = model.constant[node.output];
+            if (good != 2 && faulty == good) continue;
+            differ_mark[node.output] = differ_stamp;
+            faulty_value[node.output] = faulty;
+        }
+        for (int net : targets)
+            if (differ_mark[net] == differ_stamp) return true;
+        return false;
+    }
+
     // 1 test found, 0 proved that none exists, -1 time-out
     int solve(const Fault &fault, const Mode &mode, std::vector<std::pair<int, int>> &assignment) {
         if (!context || uses >= 400) fresh();
@@ -721,6 +796,10 @@ struct Generator {
         for (int i : cone)
             if (model.observe[model.nodes[i].output] & mode.observe_mask) targets.push_back(model.nodes[i].output);
         if (targets.empty()) return 0;
+        if (blocking_check && !may_differ(fault, cone, targets)) {
+            blocked++;
+            return 0;
+        }
 
         // Three-valued encoding only where an X source reaches the cone
         uint8_t reach = fault.net >= 0 ? model.x_depend[fault.net] : 0;
@@ -819,7 +898,7 @@ struct Generator {
 static void usage() {
     std::fprintf(stderr,
                  "usage: stuck_at_engine MODEL OUTPUT [--jobs N] [--seed N] [--random-limit BATCHES]\n"
-                 "                       [--sat-timeout MS]\n");
+                 "                       [--sat-timeout MS] [--no-blocking-check]\n");
     std::exit(2);
 }
 
@@ -828,8 +907,13 @@ int main(int argc, char **argv) {
     std::string model_path = argv[1], output_path = argv[2];
     int jobs = 6, random_limit = 512;
     unsigned seed = 1, timeout_ms = 60000;
+    bool blocking_check = true;
     for (int i = 3; i < argc; i++) {
         std::string option = argv[i];
+        if (option == "--no-blocking-check") {
+            blocking_check = false;
+            continue;
+        }
         if (i + 1 >= argc) usage();
         if (option == "--jobs") jobs = std::atoi(argv[++i]);
         else if (option == "--seed") seed = std::atoi(argv[++i]);
@@ -845,6 +929,7 @@ int main(int argc, char **argv) {
 
     Model model = read_model(model_path);
     levelize(model);
+    find_constants(model);
     std::printf("model: %d nets, %zu nodes, %d levels, %zu sources, %zu observed nets, %zu faults\n",
                 model.nets, model.nodes.size(), model.levels, model.sources.size(), model.observed.size(),
                 model.faults.size());
@@ -887,7 +972,7 @@ int main(int argc, char **argv) {
 
     // SAT on every fault left, in rounds of a few per thread
     std::vector<Generator> generators;
-    for (int t = 0; t < jobs; t++) generators.emplace_back(model, timeout_ms);
+    for (int t = 0; t < jobs; t++) generators.emplace_back(model, timeout_ms, blocking_check);
     int sat_calls = 0, rounds = 0;
     std::vector<int> targeted(model.faults.size(), 0);
     while (!open.empty()) {
@@ -988,8 +1073,11 @@ int main(int argc, char **argv) {
     for (auto &fault : model.faults)
         out << fault.id << " " << STATUS_NAME[fault.status] << " " << fault.pattern << " " << fault.observed << " "
             << fault.good << " " << (targeted[&fault - &model.faults[0]] ? "sat" : fault.tied ? "tied" : "random") << "\n";
+    int blocked = 0;
+    for (auto &generator : generators) blocked += generator.blocked;
     out << "statistics random_patterns_simulated " << batches * 64 << " sat_calls " << sat_calls << " threads "
-        << jobs << " seconds " << seconds() << "\n";
+        << jobs << " seconds " << seconds() << " blocked_calls " << blocked << " blocking_check "
+        << (blocking_check ? 1 : 0) << "\n";
     out << "end\n";
     std::printf("done: %d faults, detected %d, untestable %d, xflop %d, sram %d, aborted %d, unverified %d, "
                 "patterns %zu, %.1f s, %d threads\n",

@@ -1104,6 +1104,10 @@ def report(arguments):
     lines.append(f"patterns                 {patterns} ({random_patterns} random, {patterns - random_patterns} from SAT)")
     lines.append(f"random patterns tried    {statistics.get('random_patterns_simulated', '?')}")
     lines.append(f"SAT calls                {statistics.get('sat_calls', '?')}")
+    if statistics.get("blocking_check") == "1":
+        lines.append(f"solver calls settled by constant propagation  {statistics.get('blocked_calls', '?')}")
+    elif statistics.get("blocking_check") == "0":
+        lines.append("constant propagation     off")
     lines.append(f"engine time              {float(statistics.get('seconds', 0)):.1f} s on "
                  f"{statistics.get('threads', '?')} threads")
     lines.append(f"cells                    {summary['cells']} ({summary['own cells']} in the fault list's scope)")
