@@ -5,6 +5,9 @@
 // The consensus term u_consensus (b and c) is redundant in
 // y = a b + !a c + b c, so its output stuck-at 0 cannot be detected.
 // x0 is a flop outside the chain, so z = x0 and a is known only when a is 0.
+// u_blocked takes b and a tie-low, so w is 0 for every pattern: its A input
+// stuck-at 1 is activated but blocked by the constant, and its stuck-at 0
+// class is never activated.
 module stuck_at_case (clk,
     scan_en,
     scan_in,
@@ -14,6 +17,7 @@ module stuck_at_case (clk,
     en_in,
     y,
     z,
+    w,
     scan_out);
  input clk;
  input scan_en;
@@ -24,6 +28,7 @@ module stuck_at_case (clk,
  input en_in;
  output y;
  output z;
+ output w;
  output scan_out;
 
  wire a_n;
@@ -36,6 +41,7 @@ module stuck_at_case (clk,
  wire x0_qn;
  wire shift_1;
  wire gated_clk;
+ wire tie_low;
 
  INVx1_ASAP7_75t_R u_a_inverter (.A(a),
     .Y(a_n));
@@ -57,6 +63,10 @@ module stuck_at_case (clk,
  AND2x2_ASAP7_75t_R u_unknown (.A(x0_qn),
     .B(a),
     .Y(z));
+ TIELOx1_ASAP7_75t_R u_tie (.L(tie_low));
+ AND2x2_ASAP7_75t_R u_blocked (.A(b),
+    .B(tie_low),
+    .Y(w));
  ICGx1_ASAP7_75t_R u_gate (.CLK(clk),
     .ENA(en_in),
     .SE(scan_en),
